@@ -80,7 +80,7 @@ Port                    Dir    Width               Edge    Function
 ======================  =====  ==================  ======  =================================
 clk                     in     1                   north   clock from the top
 rst_n                   in     1                   north   synchronous reset, active low
-scan_en                 in     1                   north   scan shift enable, clock gate test enable
+scan_en                 in     1                   north   scan shift enable
 scan_in                 in     SCAN_CHAINS_QUAD    north   scan chain inputs
 scan_out                out    SCAN_CHAINS_QUAD    north   scan chain outputs
 disp_valid              in     1                   north   pending entry pulse
@@ -252,7 +252,7 @@ Case                                            Outcome
 ==============================================  ============================================================
 same slot map bucket in consecutive cycles      the later descriptor sees the earlier one's allocation
 same key tag while its slot is being allocated  the later descriptor gets the same slot, pin count 2
-all four ways of a bucket hold pinned slots     a way is replaced by round-robin, the old tag keeps its slot
+all four ways of a bucket hold pinned slots     a way is replaced by round-robin, reads in flight keep their slot
 all 64 slots pinned                             intake stalls until a completion releases a slot
 write and issue read on one bank                write first, the issue read waits one cycle
 write and refill read on one bank               write first, the refill read waits
