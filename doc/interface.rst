@@ -152,6 +152,11 @@ In bist mode a read descriptor is dropped and counted in BAD_PACKETS. At most
 one configuration read is outstanding. A further configuration read waits at
 intake until the response of the earlier one has been transferred.
 
+``host_req_ready`` is driven from a register. A packet that cannot proceed
+waits at intake. Behind it at most two further packets are accepted and held
+in order, and ``host_req_ready`` is then low until the waiting packet
+proceeds. A held packet is never lost or reordered.
+
 5 Completion words
 ==================
 
@@ -164,7 +169,10 @@ Kind        Word                     Fields
 2'b10       configuration response   ``[43:32]`` address, ``[31:0]`` data
 ==========  =======================  ========================================
 
-Unlisted bits are zero. The reorder tag is ``{queue[3:0], seq[6:0]}``. After
+Unlisted bits are zero. The reorder tag is ``{queue[3:0], seq[6:0]}``. A
+host queue holds at most 128 reads, counted from the acceptance of a read
+descriptor to the transfer of its completion word, so a reorder tag is never
+used by two reads at once. After
 reset, the n-th read descriptor accepted for a queue gets ``seq = n mod 128``,
 counting from zero.
 
@@ -259,7 +267,7 @@ write and refill read on one bank               write first, the refill read wai
 issue read and refill read on one bank          issue read first
 arrival while a refill of that die is in flight arrival joins the overflow tail, age order is kept
 descriptor for a die without credit             intake stalls until the credit returns
-descriptor for a full host queue                intake stalls until that queue's head drains
+descriptor for a full host queue                intake stalls until that queue's head is returned
 completions for one reorder bank in one cycle   round-robin between partitions, losers see cpl_ready low
 drain read and completion on one reorder bank   completion write first, drain read of that bank waits
 done events of one partition in one cycle       all accepted, forwarded one per cycle
@@ -314,9 +322,9 @@ die whose choice matches a lane, then any die, each by round-robin. A matching
 read goes to the lane it matches (lane 0 if both), any other read to the lane
 named by a round-robin pointer.
 
-Each die has an 8-bit age counter. It counts the channel's turns in which the
-die was idle with an eligible read and its oldest read was not issued, and it
-clears when the oldest read issues. The die is aged while the counter is at
+Each die has an 8-bit age counter. It counts the channel's turns in which a
+read was issued while the die was idle with an eligible read and its oldest
+read was not the one issued, and it clears when the oldest read issues. The die is aged while the counter is at
 least AGE_LIMIT. With AGE_LIMIT at zero every die is aged and each die issues
 strictly in age order.
 

@@ -5,7 +5,7 @@
 package rcs_pkg;
 
   // Sizing
-  localparam int WINDOW_DEPTH      = 8;
+  localparam int WINDOW_DEPTH      = 4;
   localparam int SCAN_CHAINS_QUAD  = 20;
   localparam int SCAN_CHAINS_TOP   = 18;
   localparam int SCAN_CHAINS_ALL   = SCAN_CHAINS_TOP + 4 * SCAN_CHAINS_QUAD;
@@ -13,7 +13,7 @@ package rcs_pkg;
   // Partition structure
   localparam int CHANNELS          = 4;
   localparam int LANES             = 2;
-  localparam int DIES              = 8;
+  localparam int CHANNEL_DIES      = 8;
   localparam int REGION_ENTRIES    = 16;
   localparam int CHANNEL_BITS      = 2;
   localparam int DIE_BITS          = 3;
@@ -73,7 +73,7 @@ package rcs_pkg;
   localparam int SLOTS             = 64;
   localparam int PIN_BITS          = 12;
   localparam int QUEUES            = 16;
-  localparam int DIES              = 128;
+  localparam int ALL_DIES          = 128;
   localparam int DIE_CREDITS       = 16;
   localparam int MACROS            = 25;
   localparam int BIST_DRAIN_CYCLES = 16;

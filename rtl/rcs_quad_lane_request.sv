@@ -1,0 +1,170 @@
+// ============================================================================
+// rcs_quad_lane_request.sv  Lane requests and lane slot registers
+// ============================================================================
+
+module rcs_quad_lane_request
+  import rcs_pkg::*;
+(
+  input  logic                                            clk,
+  input  logic                                            reset_n,
+
+  input  logic [CHANNELS-1:0]                             desc_valid,
+  input  logic [CHANNELS-1:0]                             desc_lane,
+  input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]             desc_entry,
+  output logic [CHANNELS-1:0]                             lane_grant,
+
+  input  logic                                            retire_valid,
+  input  logic [SLOT_BITS-1:0]                            retire_slot,
+  output logic [CHANNELS-1:0][LANES-1:0]                  lane_slot_valid,
+  output logic [CHANNELS-1:0][LANES-1:0][SLOT_BITS-1:0]   lane_slot,
+
+  output logic [LANES-1:0]                                lane_req_valid,
+  output logic [LANES*LANE_REQ_BITS-1:0]                  lane_req_data,
+  input  logic [LANES-1:0]                                lane_ready
+);
+
+  localparam int REQUEST_BITS = RTAG_BITS + SLOT_BITS + KEY_BITS;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic [LANES-1:0]     ready_q;
+  logic                 retire_valid_q;
+  logic [SLOT_BITS-1:0] retire_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q        <= '0;
+      retire_valid_q <= 1'b0;
+    end else begin
+      ready_q        <= lane_ready;
+      retire_valid_q <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_slot_q <= retire_slot;
+  end
+
+  // ==========================================================================
+  // Holding register per channel
+  // ==========================================================================
+
+  logic [CHANNELS-1:0]                   hold_valid;
+  logic [CHANNELS-1:0]                   hold_lane;
+  logic [CHANNELS-1:0][REQUEST_BITS-1:0] hold_request;
+  logic [CHANNELS-1:0]                   source_valid;
+  logic [CHANNELS-1:0]                   source_lane;
+  logic [CHANNELS-1:0][REQUEST_BITS-1:0] source_request;
+
+  // A new descriptor passes straight on when its lane is free
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_valid[c]   = hold_valid[c] || desc_valid[c];
+      source_lane[c]    = hold_valid[c] ? hold_lane[c] : desc_lane[c];
+      source_request[c] = hold_valid[c] ? hold_request[c] : desc_entry[c][ENTRY_KEY_LSB +: REQUEST_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_valid <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_valid[c] <= source_valid[c] && !lane_grant[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!hold_valid[c]) begin
+        hold_lane[c]    <= desc_lane[c];
+        hold_request[c] <= source_request[c];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Round robin per lane
+  // ==========================================================================
+
+  logic [LANES-1:0][CHANNELS-1:0]     lane_request;
+  logic [LANES-1:0]                   lane_found;
+  logic [LANES-1:0][CHANNEL_BITS-1:0] lane_pick;
+  logic [LANES-1:0][CHANNEL_BITS-1:0] pointer;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        lane_request[l][c] = source_valid[c] && (source_lane[c] == 1'(l)) && ready_q[l];
+      end
+    end
+
+    rcs_quad_round_robin #(
+      .WIDTH (CHANNELS)
+    ) u_channel_pick (
+      .request (lane_request[l]),
+      .pointer (pointer[l]),
+      .found   (lane_found[l]),
+      .index   (lane_pick[l])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pointer[l]        <= '0;
+        lane_req_valid[l] <= 1'b0;
+      end else begin
+        lane_req_valid[l] <= lane_found[l];
+        if (lane_found[l]) begin
+          pointer[l] <= lane_pick[l] + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_req_data[l*LANE_REQ_BITS +: LANE_REQ_BITS] <= {lane_pick[l], source_request[lane_pick[l]]};
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      lane_grant[c] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_found[l] && lane_pick[l] == CHANNEL_BITS'(c)) begin
+          lane_grant[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane slot registers, one copy per channel
+  // ==========================================================================
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_copy
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_slot
+      logic [SLOT_BITS-1:0] sent_slot;
+
+      assign sent_slot = source_request[lane_pick[l]][KEY_BITS +: SLOT_BITS];
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          lane_slot_valid[c][l] <= 1'b0;
+        end else if (lane_found[l]) begin
+          lane_slot_valid[c][l] <= 1'b1;
+        end else if (retire_valid_q && retire_slot_q == lane_slot[c][l]) begin
+          lane_slot_valid[c][l] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (lane_found[l]) begin
+          lane_slot[c][l] <= sent_slot;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,2122 @@
+// ============================================================================
+// rcs_tb.sv  Self-checking top-level testbench of rcs_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rcs_tb;
+  import rcs_pkg::*;
+  import rcs_tb_pkg::*;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic                          core_clk;
+  logic                          scan_clk;
+  logic                          rst_n;
+  logic                          scan_mode;
+  logic                          scan_en;
+  logic                          mbist_mode;
+  logic [SCAN_CHAINS_ALL-1:0]    scan_in;
+  logic [SCAN_CHAINS_ALL-1:0]    scan_out;
+  logic                          mbist_done;
+  logic [24:0]                   mbist_fail;
+  logic                          host_req_valid;
+  logic                          host_req_ready;
+  logic [127:0]                  host_req_data;
+  logic                          host_cpl_valid;
+  logic                          host_cpl_ready;
+  logic [63:0]                   host_cpl_data;
+  logic [15:0]                   chan_desc_valid;
+  logic [16*DESC_BITS-1:0]       chan_desc_data;
+  wire  [15:0]                   chan_ready;
+  wire  [15:0]                   chan_done_valid;
+  logic [15:0]                   chan_done_ready;
+  wire  [16*DONE_BITS-1:0]       chan_done_data;
+  logic [7:0]                    lane_req_valid;
+  logic [8*LANE_REQ_BITS-1:0]    lane_req_data;
+  wire  [7:0]                    lane_ready;
+
+  rcs_top dut (
+    .core_clk        (core_clk),
+    .scan_clk        (scan_clk),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .mbist_mode      (mbist_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_data   (host_req_data),
+    .host_cpl_valid  (host_cpl_valid),
+    .host_cpl_ready  (host_cpl_ready),
+    .host_cpl_data   (host_cpl_data),
+    .chan_desc_valid (chan_desc_valid),
+    .chan_desc_data  (chan_desc_data),
+    .chan_ready      (chan_ready),
+    .chan_done_valid (chan_done_valid),
+    .chan_done_ready (chan_done_ready),
+    .chan_done_data  (chan_done_data),
+    .lane_req_valid  (lane_req_valid),
+    .lane_req_data   (lane_req_data),
+    .lane_ready      (lane_ready)
+  );
+
+  // ==========================================================================
+  // Channel and lane models
+  // ==========================================================================
+
+  int unsigned cycle;
+  int unsigned rise_cycle    [16];
+  int unsigned channel_work  [16];
+  int unsigned channel_stale [16];
+  int unsigned channel_errors[16];
+  int unsigned lane_requests [8];
+  int unsigned lane_reloads  [8];
+  int unsigned lane_errors   [8];
+
+  for (genvar c = 0; c < 16; c++) begin : g_channel
+    rcs_tb_channel #(
+      .CHANNEL (c)
+    ) u_channel (
+      .clk         (core_clk),
+      .rst_n       (rst_n),
+      .cycle       (cycle),
+      .desc_valid  (chan_desc_valid[c]),
+      .desc_data   (chan_desc_data[c*DESC_BITS +: DESC_BITS]),
+      .ready       (chan_ready[c]),
+      .done_valid  (chan_done_valid[c]),
+      .done_ready  (chan_done_ready[c]),
+      .done_data   (chan_done_data[c*DONE_BITS +: DONE_BITS]),
+      .rise_cycle  (rise_cycle[c]),
+      .work_count  (channel_work[c]),
+      .stale_count (channel_stale[c]),
+      .error_count (channel_errors[c])
+    );
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    rcs_tb_lane #(
+      .LANE (l)
+    ) u_lane (
+      .clk           (core_clk),
+      .rst_n         (rst_n),
+      .cycle         (cycle),
+      .req_valid     (lane_req_valid[l]),
+      .req_data      (lane_req_data[l*LANE_REQ_BITS +: LANE_REQ_BITS]),
+      .ready         (lane_ready[l]),
+      .request_count (lane_requests[l]),
+      .reload_count  (lane_reloads[l]),
+      .error_count   (lane_errors[l])
+    );
+  end
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  int unsigned rng;
+  int unsigned error_count;
+  int unsigned max_cycles;
+  real         period_ns;
+  int unsigned period_ps;
+  int unsigned reset_low_cycles;
+  bit          awaiting_ready;
+  int unsigned release_cycle;
+  int unsigned first_ready_cycle;
+  int unsigned first_accept_cycle;
+  bit          first_accept_pending;
+  int unsigned last_progress;
+
+  // Host model
+  logic [127:0] host_queue [$];
+  bit           host_holding;
+  logic [127:0] host_word;
+  int unsigned  host_gap_pct;
+  bit           gen_on;
+  int unsigned  gen_rate_pct;
+  int unsigned  gen_queue_min;
+  int unsigned  gen_queue_max;
+  logic [15:0]  gen_channel_mask;
+  logic [7:0]   gen_die_mask;
+  logic [15:0]  gen_tags [$];
+  int unsigned  gen_main_tag_pct;
+  int unsigned  cpl_ready_pct;
+  bit           cpl_force_low;
+
+  // Configuration read expectations, in send order and in accept order
+  bit           cfg_send_auto  [$];
+  logic [31:0]  cfg_send_value [$];
+  logic [31:0]  cfg_send_mask  [$];
+  logic [11:0]  cfg_wait_addr  [$];
+  logic [31:0]  cfg_wait_value [$];
+  logic [31:0]  cfg_wait_mask  [$];
+  logic [31:0]  last_cfg_data;
+  int unsigned  cfg_responses;
+
+  // Register model
+  logic [7:0]   age_limit_model;
+  int unsigned  bad_count;
+  int unsigned  drop_count [4];
+  bit           bist_started;
+  int unsigned  bist_start_cycle;
+  bit           bist_done_seen;
+  int unsigned  bist_done_cycle;
+
+  // Reads by reorder tag
+  bit           r_live     [4096];
+  bit           r_issued   [4096];
+  bit           r_done     [4096];
+  logic [15:0]  r_key      [4096];
+  logic [3:0]   r_channel  [4096];
+  logic [2:0]   r_die      [4096];
+  logic [23:0]  r_row      [4096];
+  logic [3:0]   r_sectors  [4096];
+  logic [2:0]   r_flags    [4096];
+  logic [5:0]   r_slot     [4096];
+  int unsigned  r_accept   [4096];
+  int unsigned  r_issue    [4096];
+  int unsigned  r_done_at  [4096];
+  int unsigned  r_cpl_at   [4096];
+  int unsigned  r_bypass   [4096];
+
+  // Queues, dies, slots and lanes
+  int unsigned  accept_count [16];
+  int unsigned  head_count  [16];
+  int unsigned  outstanding [16];
+  int unsigned  die_pending [128][$];
+  int unsigned  die_bypass  [128];
+  int unsigned  die_done    [128];
+  int unsigned  die_last_issue [128];
+  int unsigned  head_wait   [16];
+  int unsigned  early_reuse;
+  bit           early_reuse_reported [16];
+  int unsigned  intake_held;
+  int unsigned  cfg_overlap;
+  int unsigned  credit_excess;
+  int unsigned  slot_count  [64];
+  logic [15:0]  slot_key    [64];
+  int unsigned  key_count   [65536];
+  logic [5:0]   key_slot    [65536];
+  bit           key_seen    [65536];
+  int unsigned  bucket_keys [256];
+  logic [34:0]  lane_expect [int];
+  bit           lane_wait   [16];
+  logic [10:0]  lane_wait_rtag [16];
+
+  // Host completion link
+  bit           cpl_last_valid;
+  bit           cpl_last_ready;
+  logic [63:0]  cpl_last_data;
+
+  // Statistics
+  int unsigned  accepted;
+  int unsigned  completed;
+  int unsigned  issued;
+  int unsigned  done_total;
+  int unsigned  drop_total;
+  int unsigned  max_bypass;
+  int unsigned  done_at_last_accept;
+  bit           window_on;
+  int unsigned  window_accepts;
+  int unsigned  window_completions;
+  int unsigned  window_cycles;
+  int unsigned  window_drain_idle;
+  bit           log_accepts;
+  int unsigned  accept_log [$];
+  bit           latency_armed [16];
+  int unsigned  latency_seen  [4][8];
+  int unsigned  arrival_offset [33];
+  bit           watch_key_on;
+  logic [15:0]  watch_key;
+  int unsigned  watch_accept_cycle;
+  int unsigned  watch_accepts;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned random32();
+    return next_random(rng);
+  endfunction
+
+  function automatic int unsigned pick(int unsigned low, int unsigned high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + random32() % (high - low + 1);
+  endfunction
+
+  function automatic bit chance_pct(int unsigned pct);
+    return (random32() % 100) < pct;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count = error_count + 1;
+    if (error_count <= 30) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int unsigned model_errors();
+    int unsigned total;
+    total = error_count;
+    for (int c = 0; c < 16; c++) begin
+      total = total + channel_errors[c];
+    end
+    for (int l = 0; l < 8; l++) begin
+      total = total + lane_errors[l];
+    end
+    return total;
+  endfunction
+
+  function automatic int unsigned live_reads();
+    int unsigned total;
+    total = 0;
+    for (int q = 0; q < 16; q++) begin
+      total = total + outstanding[q];
+    end
+    return total;
+  endfunction
+
+  function automatic logic [127:0] read_packet(int unsigned queue, logic [15:0] key_tag,
+                                               int unsigned channel, int unsigned die);
+    logic [127:0] word;
+    word           = {random32(), random32(), random32(), random32()};
+    word[127:124]  = PKT_READ;
+    word[123:120]  = queue[3:0];
+    word[119:104]  = key_tag;
+    word[103:100]  = channel[3:0];
+    word[99:97]    = die[2:0];
+    return word;
+  endfunction
+
+  function automatic logic [127:0] config_packet(logic [3:0] kind, logic [11:0] address,
+                                                 logic [31:0] data);
+    logic [127:0] word;
+    word          = '0;
+    word[127:124] = kind;
+    word[43:32]   = address;
+    word[31:0]    = data;
+    return word;
+  endfunction
+
+  function automatic int unsigned pick_from_mask(logic [15:0] mask, int unsigned width);
+    int unsigned index;
+    if (mask == 0) begin
+      return 0;
+    end
+    do begin
+      index = random32() % width;
+    end while (!mask[index]);
+    return index;
+  endfunction
+
+  function automatic logic [127:0] generated_read();
+    logic [15:0] key_tag;
+    if (gen_main_tag_pct > 0 && chance_pct(gen_main_tag_pct)) begin
+      key_tag = gen_tags[0];
+    end else begin
+      key_tag = gen_tags[random32() % gen_tags.size()];
+    end
+    return read_packet(pick(gen_queue_min, gen_queue_max), key_tag,
+                       pick_from_mask(gen_channel_mask, 16),
+                       pick_from_mask({8'h00, gen_die_mask}, 8));
+  endfunction
+
+  // Expected register value and the bits that are checked
+  function automatic void expect_register(logic [11:0] address, output logic [31:0] value,
+                                          output logic [31:0] mask);
+    value = '0;
+    mask  = '1;
+    case (address)
+      REG_ID: begin
+        value = BLOCK_ID;
+      end
+      REG_AGE_LIMIT: begin
+        value = {24'h0, age_limit_model};
+      end
+      REG_STATUS: begin
+        value = {30'h0, mbist_mode, 1'b0};
+        mask  = 32'hFFFF_FFFE;
+      end
+      REG_DROP_COUNT0, REG_DROP_COUNT0 + 12'd1, REG_DROP_COUNT0 + 12'd2, REG_DROP_COUNT0 + 12'd3: begin
+        value = drop_count[address - REG_DROP_COUNT0];
+      end
+      REG_BAD_PACKETS: begin
+        value = bad_count;
+      end
+      REG_BIST_STATUS, REG_BIST_FAIL: begin
+        if (mbist_mode && bist_started) begin
+          mask = '0;
+        end
+      end
+      default: begin
+        value = '0;
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard reset
+  // ==========================================================================
+
+  function automatic void flush_scoreboard();
+    for (int t = 0; t < 4096; t++) begin
+      r_live[t]   = 0;
+      r_issued[t] = 0;
+      r_done[t]   = 0;
+    end
+    for (int t = 0; t < 2048; t++) begin
+      hold_rtag[t] = 0;
+    end
+    for (int q = 0; q < 16; q++) begin
+      accept_count[q] = 0;
+      head_wait[q]    = 0;
+      head_count[q]   = 0;
+      outstanding[q] = 0;
+    end
+    for (int d = 0; d < 128; d++) begin
+      die_pending[d].delete();
+      die_bypass[d] = 0;
+    end
+    for (int s = 0; s < 64; s++) begin
+      slot_count[s] = 0;
+    end
+    for (int k = 0; k < 65536; k++) begin
+      key_count[k] = 0;
+      key_seen[k]  = 0;
+    end
+    for (int b = 0; b < 256; b++) begin
+      bucket_keys[b] = 0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      lane_wait[c]     = 0;
+      latency_armed[c] = 0;
+    end
+    lane_expect.delete();
+    host_queue.delete();
+    host_holding = 0;
+    cfg_send_auto.delete();
+    cfg_send_value.delete();
+    cfg_send_mask.delete();
+    cfg_wait_addr.delete();
+    cfg_wait_value.delete();
+    cfg_wait_mask.delete();
+    age_limit_model = AGE_LIMIT_RESET;
+    bad_count       = 0;
+    for (int p = 0; p < 4; p++) begin
+      drop_count[p] = 0;
+    end
+    bist_started   = 0;
+    bist_done_seen = 0;
+    cpl_last_valid = 0;
+  endfunction
+
+  // ==========================================================================
+  // Host model
+  // ==========================================================================
+
+  always @(negedge core_clk) begin
+    if (!host_holding) begin
+      if (host_queue.size() > 0) begin
+        if (!chance_pct(host_gap_pct)) begin
+          host_word    = host_queue.pop_front();
+          host_holding = 1;
+        end
+      end else if (gen_on && rst_n && chance_pct(gen_rate_pct)) begin
+        host_word    = generated_read();
+        host_holding = 1;
+      end
+    end
+    host_req_valid = host_holding;
+    host_req_data  = host_holding ? host_word : {random32(), random32(), random32(), random32()};
+    host_cpl_ready = !cpl_force_low && chance_pct(cpl_ready_pct);
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // Reads are kept by entry {queue, count[7:0]}, so two reads that share a
+  // reorder tag (one returned late, one accepted early) stay apart.
+  function automatic int unsigned entry_of(int unsigned queue, int unsigned count);
+    return queue * 256 + count % 256;
+  endfunction
+
+  function automatic int older_entry(int first, int second);
+    if (first < 0) begin
+      return second;
+    end
+    if (second < 0) begin
+      return first;
+    end
+    return r_accept[first] <= r_accept[second] ? first : second;
+  endfunction
+
+  // Live read of this reorder tag that is not yet issued
+  function automatic int unissued_entry(logic [10:0] rtag, int unsigned channel, logic [2:0] die);
+    int found;
+    int matching;
+    found    = -1;
+    matching = -1;
+    for (int g = 0; g < 2; g++) begin
+      int unsigned entry;
+      entry = rtag[10:7] * 256 + g * 128 + rtag[6:0];
+      if (r_live[entry] && !r_issued[entry]) begin
+        found = older_entry(found, entry);
+        if (r_channel[entry] == channel && r_die[entry] == die) begin
+          matching = older_entry(matching, entry);
+        end
+      end
+    end
+    return matching >= 0 ? matching : found;
+  endfunction
+
+  // Descriptor against its submitted read
+  function automatic void check_descriptor(int unsigned channel, logic [67:0] descriptor);
+    logic        lane_bit;
+    logic [2:0]  die;
+    logic [10:0] rtag;
+    logic [5:0]  slot;
+    logic [15:0] key_tag;
+    int          entry;
+    int unsigned die_index;
+    int          position;
+    int unsigned lane;
+
+    lane_bit = descriptor[67];
+    die      = descriptor[66:64];
+    rtag     = descriptor[63:53];
+    slot     = descriptor[52:47];
+    key_tag  = descriptor[46:31];
+    issued   = issued + 1;
+    last_progress = cycle;
+
+    entry = unissued_entry(rtag, channel, die);
+    if (entry < 0) begin
+      fail($sformatf("channel %0d descriptor with rtag 0x%03h matches no submitted read that is not yet issued",
+                     channel, rtag));
+      return;
+    end
+    if (r_channel[entry] != channel || r_die[entry] != die) begin
+      fail($sformatf("rtag 0x%03h for channel %0d die %0d appeared on channel %0d die %0d",
+                     rtag, r_channel[entry], r_die[entry], channel, die));
+      return;
+    end
+    if (r_key[entry] != key_tag || r_row[entry] != descriptor[30:7] ||
+        r_sectors[entry] != descriptor[6:3] || r_flags[entry] != descriptor[2:0]) begin
+      fail($sformatf("rtag 0x%03h descriptor fields differ: key 0x%04h/0x%04h row 0x%06h/0x%06h sectors %0d/%0d flags %0d/%0d",
+                     rtag, key_tag, r_key[entry], descriptor[30:7], r_row[entry],
+                     descriptor[6:3], r_sectors[entry], descriptor[2:0], r_flags[entry]));
+    end
+    r_issued[entry] = 1;
+    r_issue[entry]  = cycle;
+    r_slot[entry]   = slot;
+
+    // Lane request rule of the channel
+    if (lane_wait[channel]) begin
+      fail($sformatf("channel %0d issued rtag 0x%03h while the lane request of rtag 0x%03h was still waiting",
+                     channel, rtag, lane_wait_rtag[channel]));
+    end
+    lane_wait[channel]      = 1;
+    lane_wait_rtag[channel] = rtag;
+    lane = (channel / 4) * 2 + lane_bit;
+    if (lane_expect.exists(lane * 2048 + rtag)) begin
+      fail($sformatf("rtag 0x%03h issued while an earlier lane request of that rtag is still expected", rtag));
+    end
+    lane_expect[lane * 2048 + rtag] = {channel[1:0], rtag[10:0], slot, key_tag};
+
+    // One key per slot and one slot per key
+    if (slot_count[slot] > 0 && slot_key[slot] != key_tag) begin
+      fail($sformatf("slot %0d carries key 0x%04h (rtag 0x%03h) while reads of key 0x%04h hold it",
+                     slot, key_tag, rtag, slot_key[slot]));
+    end
+    if (key_count[key_tag] > 0 && key_slot[key_tag] != slot && bucket_keys[bucket_of(key_tag)] < 5) begin
+      fail($sformatf("key 0x%04h in flight in slot %0d and slot %0d at once (rtag 0x%03h)",
+                     key_tag, key_slot[key_tag], slot, rtag));
+    end
+    slot_count[slot]   = slot_count[slot] + 1;
+    slot_key[slot]     = key_tag;
+    key_count[key_tag] = key_count[key_tag] + 1;
+    key_slot[key_tag]  = slot;
+
+    // Age order and the aging bound
+    die_index = channel * 8 + die;
+    position  = -1;
+    for (int i = 0; i < die_pending[die_index].size(); i++) begin
+      if (position < 0 && die_pending[die_index][i] == entry) begin
+        position = i;
+      end
+    end
+    r_bypass[entry] = die_bypass[die_index];
+    if (position < 0) begin
+      fail($sformatf("rtag 0x%03h missing from the age list of channel %0d die %0d", rtag, channel, die));
+    end else begin
+      if (position == 0) begin
+        die_bypass[die_index] = 0;
+      end else begin
+        die_bypass[die_index] = die_bypass[die_index] + 1;
+        if (die_bypass[die_index] > age_limit_model) begin
+          fail($sformatf("channel %0d die %0d issued %0d younger reads ahead of its oldest (AGE_LIMIT %0d)",
+                         channel, die, die_bypass[die_index], age_limit_model));
+        end
+        if (die_bypass[die_index] > max_bypass) begin
+          max_bypass = die_bypass[die_index];
+        end
+      end
+      die_pending[die_index].delete(position);
+    end
+    die_last_issue[die_index] = cycle;
+    for (int i = 0; i < die_pending[die_index].size(); i++) begin
+      if (cycle - r_accept[die_pending[die_index][i]] < 16) begin
+        arrival_offset[16 - (cycle - r_accept[die_pending[die_index][i]])] =
+          arrival_offset[16 - (cycle - r_accept[die_pending[die_index][i]])] + 1;
+      end
+    end
+
+    // Issue latency from the chan_ready rise
+    if (latency_armed[channel]) begin
+      int unsigned latency;
+      latency_armed[channel] = 0;
+      latency = cycle - rise_cycle[channel];
+      if (latency < 4 || latency > 7) begin
+        fail($sformatf("channel %0d descriptor %0d cycles after chan_ready rose (limit 4 to 7)",
+                       channel, latency));
+      end else begin
+        latency_seen[rise_cycle[channel] % 4][latency] = latency_seen[rise_cycle[channel] % 4][latency] + 1;
+      end
+    end
+  endfunction
+
+  // Lane request against its descriptor
+  function automatic void check_lane_request(int unsigned lane, logic [34:0] request);
+    logic [10:0] rtag;
+    int unsigned channel;
+    rtag    = request[32:22];
+    channel = (lane / 2) * 4 + request[34:33];
+    if (!lane_expect.exists(lane * 2048 + rtag)) begin
+      if (lane_expect.exists((lane ^ 1) * 2048 + rtag)) begin
+        fail($sformatf("lane request of rtag 0x%03h on lane %0d, its descriptor named lane %0d",
+                       rtag, lane, lane ^ 1));
+      end else begin
+        fail($sformatf("lane %0d request with rtag 0x%03h matches no issued descriptor", lane, rtag));
+      end
+      return;
+    end
+    if (lane_expect[lane * 2048 + rtag] != request) begin
+      fail($sformatf("lane %0d request of rtag 0x%03h is 0x%09h, descriptor gives 0x%09h",
+                     lane, rtag, request, lane_expect[lane * 2048 + rtag]));
+    end
+    lane_expect.delete(lane * 2048 + rtag);
+    if (lane_wait[channel] && lane_wait_rtag[channel] == rtag) begin
+      lane_wait[channel] = 0;
+    end
+  endfunction
+
+  // Done event accepted by the design
+  function automatic void check_done(int unsigned channel, logic [51:0] event_word);
+    logic [10:0] rtag;
+    logic [2:0]  die;
+    int          entry;
+    rtag  = event_word[51:41];
+    die   = event_word[34:32];
+    entry = -1;
+    last_progress = cycle;
+    for (int g = 0; g < 2; g++) begin
+      int unsigned candidate;
+      candidate = rtag[10:7] * 256 + g * 128 + rtag[6:0];
+      if (r_live[candidate] && r_issued[candidate] && !r_done[candidate] &&
+          r_channel[candidate] == channel && r_die[candidate] == die) begin
+        entry = older_entry(entry, candidate);
+      end
+    end
+    if (entry >= 0) begin
+      r_done[entry]    = 1;
+      r_done_at[entry] = cycle;
+      done_total       = done_total + 1;
+      die_done[channel * 8 + die] = die_done[channel * 8 + die] + 1;
+      slot_count[r_slot[entry]] = slot_count[r_slot[entry]] - 1;
+      key_count[r_key[entry]]   = key_count[r_key[entry]] - 1;
+    end else begin
+      drop_total = drop_total + 1;
+      if (drop_count[channel / 4] < 16'hFFFF) begin
+        drop_count[channel / 4] = drop_count[channel / 4] + 1;
+      end
+    end
+  endfunction
+
+  // Completion word on the host link
+  function automatic void check_completion(logic [63:0] word, ref bit config_response);
+    logic [10:0] rtag;
+    int unsigned queue;
+    int unsigned entry;
+    logic [10:0] expected;
+    config_response = 0;
+    last_progress   = cycle;
+    case (word[63:62])
+      CPL_READ: begin
+        rtag     = word[61:51];
+        queue    = rtag[10:7];
+        entry    = entry_of(queue, head_count[queue]);
+        expected = {queue[3:0], head_count[queue][6:0]};
+        if (word[50:32] != 0) begin
+          fail($sformatf("read completion 0x%016h has nonzero unlisted bits", word));
+        end
+        if (mbist_mode) begin
+          fail("read completion in bist mode");
+          return;
+        end
+        if (outstanding[queue] == 0 || !r_live[entry]) begin
+          fail($sformatf("read completion for rtag 0x%03h, queue %0d has no read outstanding", rtag, queue));
+          return;
+        end
+        if (rtag != expected) begin
+          fail($sformatf("read completion for rtag 0x%03h, queue %0d expects rtag 0x%03h next",
+                         rtag, queue, expected));
+          return;
+        end
+        if (!r_done[entry]) begin
+          fail($sformatf("completion of rtag 0x%03h before its done event was accepted", rtag));
+        end else if (r_done_at[entry] >= cycle) begin
+          fail($sformatf("completion of rtag 0x%03h in the cycle of its done event", rtag));
+        end
+        if (word[31:0] != read_result(rtag, r_row[entry])) begin
+          fail($sformatf("completion of rtag 0x%03h returns 0x%08h, its done event gave 0x%08h",
+                         rtag, word[31:0], read_result(rtag, r_row[entry])));
+        end
+        r_live[entry]      = 0;
+        r_cpl_at[entry]    = cycle;
+        head_wait[queue]   = 0;
+        head_count[queue]  = (head_count[queue] + 1) % 256;
+        outstanding[queue] = outstanding[queue] - 1;
+        completed          = completed + 1;
+        if (window_on) begin
+          window_completions = window_completions + 1;
+        end
+      end
+      CPL_CFG: begin
+        config_response = 1;
+        if (word[61:44] != 0) begin
+          fail($sformatf("configuration response 0x%016h has nonzero unlisted bits", word));
+        end
+        if (cfg_wait_addr.size() == 0) begin
+          fail($sformatf("configuration response 0x%016h without a configuration read", word));
+          return;
+        end
+        if (word[43:32] != cfg_wait_addr[0]) begin
+          fail($sformatf("configuration response for address 0x%03h, read was of 0x%03h",
+                         word[43:32], cfg_wait_addr[0]));
+        end else if ((word[31:0] & cfg_wait_mask[0]) != (cfg_wait_value[0] & cfg_wait_mask[0])) begin
+          fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                         word[43:32], word[31:0], cfg_wait_value[0], cfg_wait_mask[0]));
+        end
+        last_cfg_data = word[31:0];
+        cfg_responses = cfg_responses + 1;
+        void'(cfg_wait_addr.pop_front());
+        void'(cfg_wait_value.pop_front());
+        void'(cfg_wait_mask.pop_front());
+      end
+      default: begin
+        fail($sformatf("completion word 0x%016h of unknown kind", word));
+      end
+    endcase
+  endfunction
+
+  // Packet accepted by the design
+  function automatic void accept_packet(logic [127:0] word, bit response_now);
+    logic [3:0]  queue;
+    logic [10:0] rtag;
+    logic [15:0] key_tag;
+    int unsigned entry;
+    int unsigned die_index;
+    logic [31:0] value;
+    logic [31:0] mask;
+    last_progress = cycle;
+    if (first_accept_pending) begin
+      first_accept_pending = 0;
+      first_accept_cycle   = cycle;
+    end
+    case (word[127:124])
+      PKT_READ: begin
+        if (mbist_mode) begin
+          if (bad_count < 16'hFFFF) begin
+            bad_count = bad_count + 1;
+          end
+          return;
+        end
+        queue   = word[123:120];
+        key_tag = word[119:104];
+        rtag    = {queue, accept_count[queue][6:0]};
+        entry   = entry_of(queue, accept_count[queue]);
+        if (outstanding[queue] >= 128) begin
+          early_reuse = early_reuse + 1;
+          if (!early_reuse_reported[queue]) begin
+            early_reuse_reported[queue] = 1;
+            fail($sformatf("queue %0d accepted rtag 0x%03h while the completion of the earlier read with that reorder tag (accepted in cycle %0d, done event in cycle %0d) was not yet returned, 128 reads outstanding",
+                           queue, rtag, r_accept[entry_of(queue, head_count[queue])],
+                           r_done_at[entry_of(queue, head_count[queue])]));
+          end
+        end
+        if (r_live[entry]) begin
+          fail($sformatf("queue %0d accepted a read with 256 reads outstanding", queue));
+          return;
+        end
+        r_live[entry]    = 1;
+        r_issued[entry]  = 0;
+        r_done[entry]    = 0;
+        r_key[entry]     = key_tag;
+        r_channel[entry] = word[103:100];
+        r_die[entry]     = word[99:97];
+        r_row[entry]     = word[96:73];
+        r_sectors[entry] = word[72:69];
+        r_flags[entry]   = word[68:66];
+        r_accept[entry]  = cycle;
+        accept_count[queue] = (accept_count[queue] + 1) % 256;
+        outstanding[queue]  = outstanding[queue] + 1;
+        die_index = word[103:100] * 8 + word[99:97];
+        die_pending[die_index].push_back(entry);
+        if (die_pending[die_index].size() > 17 + intake_held) begin
+          credit_excess = credit_excess + 1;
+          if (credit_excess == 1) begin
+            fail($sformatf("channel %0d die %0d accepted read number %0d that is not yet issued, its region holds 16",
+                           word[103:100], word[99:97], die_pending[die_index].size()));
+          end
+        end
+        if (cycle - die_last_issue[die_index] <= 16) begin
+          arrival_offset[16 + cycle - die_last_issue[die_index]] =
+            arrival_offset[16 + cycle - die_last_issue[die_index]] + 1;
+        end
+        if (!key_seen[key_tag]) begin
+          key_seen[key_tag] = 1;
+          bucket_keys[bucket_of(key_tag)] = bucket_keys[bucket_of(key_tag)] + 1;
+        end
+        if (watch_key_on && key_tag == watch_key) begin
+          watch_accept_cycle = cycle;
+          watch_accepts      = watch_accepts + 1;
+        end
+        accepted            = accepted + 1;
+        done_at_last_accept = done_total;
+        if (window_on) begin
+          window_accepts = window_accepts + 1;
+        end
+        if (log_accepts) begin
+          accept_log.push_back(cycle);
+        end
+      end
+      PKT_CFG_WRITE: begin
+        if (word[43:32] == REG_AGE_LIMIT) begin
+          age_limit_model = word[7:0];
+        end
+        if (word[43:32] == REG_CONTROL && word[0] && mbist_mode) begin
+          bist_started     = 1;
+          bist_start_cycle = cycle;
+          bist_done_seen   = 0;
+        end
+      end
+      PKT_CFG_READ: begin
+        if (cfg_wait_addr.size() - (response_now ? 1 : 0) > intake_held) begin
+          cfg_overlap = cfg_overlap + 1;
+          if (cfg_overlap == 1) begin
+            fail($sformatf("configuration read of 0x%03h accepted while %0d earlier responses are outstanding",
+                           word[43:32], cfg_wait_addr.size() - (response_now ? 1 : 0)));
+          end
+        end
+        expect_register(word[43:32], value, mask);
+        if (cfg_send_auto.size() > 0) begin
+          if (!cfg_send_auto[0]) begin
+            value = cfg_send_value[0];
+            mask  = cfg_send_mask[0];
+          end
+          void'(cfg_send_auto.pop_front());
+          void'(cfg_send_value.pop_front());
+          void'(cfg_send_mask.pop_front());
+        end
+        cfg_wait_addr.push_back(word[43:32]);
+        cfg_wait_value.push_back(value);
+        cfg_wait_mask.push_back(mask);
+      end
+      default: begin
+        if (bad_count < 16'hFFFF) begin
+          bad_count = bad_count + 1;
+        end
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit response_now;
+    #0.001;
+
+    // Reset window
+    if (!rst_n) begin
+      reset_low_cycles = reset_low_cycles + 1;
+      if (reset_low_cycles > 8) begin
+        if (host_req_ready || host_cpl_valid || chan_desc_valid != 0 ||
+            chan_done_ready != 0 || lane_req_valid != 0) begin
+          fail($sformatf("port active in reset: host_req_ready %0b host_cpl_valid %0b chan_desc_valid 0x%04h chan_done_ready 0x%04h lane_req_valid 0x%02h",
+                         host_req_ready, host_cpl_valid, chan_desc_valid, chan_done_ready, lane_req_valid));
+        end
+      end
+      last_progress = cycle;
+    end else begin
+      if (reset_low_cycles > 0) begin
+        reset_low_cycles     = 0;
+        awaiting_ready       = 1;
+        release_cycle        = cycle;
+        first_accept_pending = 1;
+      end
+      if (awaiting_ready) begin
+        if (host_req_ready) begin
+          awaiting_ready    = 0;
+          first_ready_cycle = cycle;
+        end else if (cycle - release_cycle > 24) begin
+          fail("host_req_ready still low 24 cycles after reset release");
+          awaiting_ready = 0;
+        end
+      end
+
+      // Bist mode keeps the channels quiet
+      if (mbist_mode && (chan_desc_valid != 0 || lane_req_valid != 0)) begin
+        fail("descriptor or lane request in bist mode");
+      end
+
+      // Descriptors, then lane requests
+      if (!mbist_mode) begin
+        for (int c = 0; c < 16; c++) begin
+          if (chan_desc_valid[c]) begin
+            check_descriptor(c, chan_desc_data[c*DESC_BITS +: DESC_BITS]);
+          end
+        end
+        for (int l = 0; l < 8; l++) begin
+          if (lane_req_valid[l]) begin
+            check_lane_request(l, lane_req_data[l*LANE_REQ_BITS +: LANE_REQ_BITS]);
+          end
+        end
+      end
+
+      // Done events
+      for (int c = 0; c < 16; c++) begin
+        if (chan_done_valid[c] && chan_done_ready[c]) begin
+          check_done(c, chan_done_data[c*DONE_BITS +: DONE_BITS]);
+        end
+      end
+
+      // Completion link, held stable until it transfers
+      if (cpl_last_valid && !cpl_last_ready && (!host_cpl_valid || host_cpl_data != cpl_last_data)) begin
+        fail($sformatf("host_cpl word 0x%016h withdrawn or changed before it transferred", cpl_last_data));
+      end
+      response_now = 0;
+      if (host_cpl_valid && host_cpl_ready) begin
+        check_completion(host_cpl_data, response_now);
+      end
+      cpl_last_valid = host_cpl_valid;
+      cpl_last_ready = host_cpl_ready;
+      cpl_last_data  = host_cpl_data;
+
+      // Request link
+      if (host_req_valid && host_req_ready) begin
+        accept_packet(host_req_data, response_now);
+        host_holding = 0;
+      end
+
+      // Memory BIST outputs
+      if (mbist_done && !bist_done_seen) begin
+        if (!mbist_mode || !bist_started) begin
+          fail("mbist_done high without a march");
+        end
+        bist_done_seen  = 1;
+        bist_done_cycle = cycle;
+      end
+      if (!mbist_mode && mbist_fail != 0) begin
+        fail($sformatf("mbist_fail 0x%07h in func mode", mbist_fail));
+      end
+    end
+
+    // A done head is returnable and must not wait for ever
+    for (int q = 0; q < 16; q++) begin
+      int unsigned head;
+      head = entry_of(q, head_count[q]);
+      if (rst_n && outstanding[q] > 0 && r_done[head] && host_cpl_ready) begin
+        head_wait[q] = head_wait[q] + 1;
+        if (head_wait[q] == 200) begin
+          fail($sformatf("queue %0d head rtag 0x%03h, done event accepted in cycle %0d, not returned in 200 cycles of host_cpl_ready high",
+                         q, {4'(q), head_count[q][6:0]}, r_done_at[head]));
+        end
+      end else if (!(outstanding[q] > 0 && r_done[head])) begin
+        head_wait[q] = 0;
+      end
+    end
+
+    // Steady window and watchdogs
+    if (window_on) begin
+      bit returnable;
+      window_cycles = window_cycles + 1;
+      returnable    = 0;
+      for (int q = 0; q < 16; q++) begin
+        if (head_wait[q] > 16) begin
+          returnable = 1;
+        end
+      end
+      if (returnable && !host_cpl_valid) begin
+        window_drain_idle = window_drain_idle + 1;
+      end
+    end
+    if (cycle - last_progress > 4000 && (live_reads() > 0 || host_holding || cfg_wait_addr.size() > 0)) begin
+      fail("no transfer on any port for 4000 cycles with work outstanding");
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (error_count > 30) begin
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Clocks and cycle count
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    core_clk  = 0;
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0);
+      core_clk = 1;
+      #((period_ps / 2) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  // The count changes 1 ps after each rising edge, away from every sample point
+  always @(posedge core_clk) begin
+    #0.001;
+    cycle = cycle + 1;
+  end
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  task automatic tick();
+    @(posedge core_clk);
+    #0.002;
+  endtask
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_phase(int unsigned phase);
+    while (cycle % 4 != phase) begin
+      tick();
+    end
+  endtask
+
+  task automatic finish_run();
+    int unsigned total;
+    total = model_errors();
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  task automatic send(logic [127:0] word);
+    host_queue.push_back(word);
+  endtask
+
+  task automatic send_read(int unsigned queue, logic [15:0] key_tag, int unsigned channel, int unsigned die);
+    send(read_packet(queue, key_tag, channel, die));
+  endtask
+
+  task automatic cfg_write(logic [11:0] address, logic [31:0] data);
+    send(config_packet(PKT_CFG_WRITE, address, data));
+  endtask
+
+  task automatic cfg_read(logic [11:0] address);
+    cfg_send_auto.push_back(1);
+    cfg_send_value.push_back('0);
+    cfg_send_mask.push_back('0);
+    send(config_packet(PKT_CFG_READ, address, '0));
+  endtask
+
+  task automatic cfg_read_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask);
+    cfg_send_auto.push_back(0);
+    cfg_send_value.push_back(value);
+    cfg_send_mask.push_back(mask);
+    send(config_packet(PKT_CFG_READ, address, '0));
+  endtask
+
+  task automatic wait_host_empty();
+    int unsigned start;
+    start = cycle;
+    while (host_queue.size() > 0 || host_holding) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail("host packets not accepted within 20000 cycles");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit all_quiet();
+    if (host_queue.size() > 0 || host_holding || live_reads() > 0 ||
+        cfg_wait_addr.size() > 0 || lane_expect.size() > 0) begin
+      return 0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      if (channel_work[c] != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int unsigned limit = 20000);
+    int unsigned start;
+    start = cycle;
+    while (!all_quiet()) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("not quiet after %0d cycles: %0d reads outstanding, %0d lane requests expected, host %0d queued",
+                       limit, live_reads(), lane_expect.size(), host_queue.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Reset pulse of the minimum length, asserted and released off the clock edge
+  task automatic reset_pulse(bit bist, bit first_access, bit at_once = 0);
+    int unsigned offset_ps;
+    offset_ps = pick(10, 500);
+    if (!at_once) begin
+      @(posedge core_clk);
+    end
+    #(offset_ps / 1000.0);
+    rst_n      = 0;
+    mbist_mode = bist;
+    flush_scoreboard();
+    repeat (12) begin
+      @(posedge core_clk);
+    end
+    if (first_access) begin
+      send_read(pick(0, 14), 16'h5A5A, pick(0, 15), pick(0, 7));
+    end
+    repeat (4) begin
+      @(posedge core_clk);
+    end
+    #(offset_ps / 1000.0);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ready_after_reset();
+    int unsigned start;
+    start = cycle;
+    while (!host_req_ready) begin
+      tick();
+      if (cycle - start > 30) begin
+        fail("host_req_ready never rose after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic check_first_access();
+    int unsigned start;
+    start = cycle;
+    while (first_accept_pending) begin
+      tick();
+      if (cycle - start > 40) begin
+        fail("packet offered since reset was not accepted");
+        finish_run();
+      end
+    end
+    if (first_accept_cycle != first_ready_cycle) begin
+      fail($sformatf("first packet accepted in cycle %0d, host_req_ready first high in cycle %0d",
+                     first_accept_cycle, first_ready_cycle));
+    end
+  endtask
+
+  // Knobs of an unhurried system
+  task automatic default_knobs();
+    chan_latency_min   = 8;
+    chan_latency_max   = 40;
+    chan_room_min      = 4;
+    chan_room_max      = 8;
+    chan_start_pct     = 100;
+    chan_done_gap_pct  = 0;
+    chan_bogus_permil  = 0;
+    chan_keep_on_reset = 0;
+    lane_room_min      = 4;
+    lane_room_max      = 8;
+    lane_take_pct      = 100;
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c]  = 0;
+      chan_bogus_once[c] = 0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      lane_force_low[l] = 0;
+    end
+    host_gap_pct     = 0;
+    cpl_ready_pct    = 100;
+    cpl_force_low    = 0;
+    gen_on           = 0;
+    gen_rate_pct     = 100;
+    gen_queue_min    = 0;
+    gen_queue_max    = 15;
+    gen_channel_mask = 16'hFFFF;
+    gen_die_mask     = 8'hFF;
+    gen_main_tag_pct = 0;
+    gen_tags.delete();
+    for (int i = 0; i < 24; i++) begin
+      gen_tags.push_back(16'(random32()));
+    end
+  endtask
+
+  task automatic set_tags(int unsigned count);
+    gen_tags.delete();
+    for (int i = 0; i < count; i++) begin
+      gen_tags.push_back(16'(random32()));
+    end
+  endtask
+
+  // Raise chan_ready on a channel holding one read and count pin to pin cycles
+  task automatic latency_trial(int unsigned channel, int unsigned phase);
+    int unsigned start;
+    wait_quiet();
+    chan_force_low[channel] = 1;
+    wait_cycles(4);
+    send_read(pick(0, 14), gen_tags[random32() % gen_tags.size()], channel, pick(0, 7));
+    wait_host_empty();
+    wait_cycles(24);
+    wait_phase(phase);
+    latency_armed[channel]  = 1;
+    chan_force_low[channel] = 0;
+    start = cycle;
+    while (latency_armed[channel]) begin
+      tick();
+      if (cycle - start > 40) begin
+        fail($sformatf("channel %0d: no descriptor 40 cycles after chan_ready rose", channel));
+        latency_armed[channel] = 0;
+      end
+    end
+  endtask
+
+  task automatic print_latency();
+    for (int p = 0; p < 4; p++) begin
+      $display("issue latency, chan_ready rise in cycle 4n+%0d: 4:%0d 5:%0d 6:%0d 7:%0d", p,
+               latency_seen[p][4], latency_seen[p][5], latency_seen[p][6], latency_seen[p][7]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained workload and reads per thousand cycles
+  task automatic run_workload();
+    int unsigned figure;
+    int unsigned reloads;
+    int unsigned requests;
+    max_cycles = 40000;
+    set_tags(24);
+    gen_on = 1;
+    wait_cycles(1500);
+    window_accepts     = 0;
+    window_completions = 0;
+    window_cycles      = 0;
+    window_drain_idle  = 0;
+    window_on          = 1;
+    wait_cycles(10000);
+    window_on = 0;
+    gen_on    = 0;
+    wait_quiet();
+    figure = (window_completions * 1000 + window_cycles / 2) / window_cycles;
+    reloads  = 0;
+    requests = 0;
+    for (int l = 0; l < 8; l++) begin
+      reloads  = reloads + lane_reloads[l];
+      requests = requests + lane_requests[l];
+    end
+    $display("workload: %0d completions and %0d accepts in %0d cycles, %0d lane requests, %0d key reloads, max bypass %0d",
+             window_completions, window_accepts, window_cycles, requests, reloads, max_bypass);
+    $display("workload: host_cpl_valid low in %0d window cycles while a queue head had been done for more than 16 cycles",
+             window_drain_idle);
+    $display("FIGURE reads_per_kcycle %0d", figure);
+  endtask
+
+  // R1 and R7, single reads and chan_ready rises at each rotation phase
+  task automatic run_phases();
+    int unsigned channel;
+    bit          phase_seen [4];
+    int unsigned tries;
+    max_cycles = 60000;
+    set_tags(8);
+
+    // R7 on every channel
+    for (int c = 0; c < 16; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        latency_trial(c, p);
+      end
+    end
+    wait_quiet();
+    print_latency();
+    for (int p = 0; p < 4; p++) begin
+      if (latency_seen[p][4] + latency_seen[p][5] + latency_seen[p][6] + latency_seen[p][7] == 0) begin
+        fail($sformatf("no latency measured for rise phase %0d", p));
+      end
+    end
+
+    // R1 on idle channels
+    for (int k = 0; k < 4; k++) begin
+      channel = k * 5 % 16;
+      for (int p = 0; p < 4; p++) begin
+        wait_phase(p);
+        send_read(pick(0, 14), gen_tags[0], channel, p * 2);
+        wait_cycles(3);
+      end
+      wait_quiet();
+    end
+
+    // R1 on busy channels, die 0 idle, other dies issuing
+    watch_key    = 16'hC0DE;
+    watch_key_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      channel          = 3 + k * 4;
+      gen_channel_mask = 16'h1 << channel;
+      gen_die_mask     = 8'hFE;
+      gen_rate_pct     = 30;
+      gen_on           = 1;
+      for (int p = 0; p < 4; p++) begin
+        phase_seen[p] = 0;
+      end
+      tries = 0;
+      while (!(phase_seen[0] && phase_seen[1] && phase_seen[2] && phase_seen[3]) && tries < 64) begin
+        int unsigned count_before;
+        tries  = tries + 1;
+        count_before = watch_accepts;
+        wait_phase(tries % 4);
+        send_read(pick(0, 14), watch_key, channel, 0);
+        while (watch_accepts == count_before) begin
+          tick();
+        end
+        phase_seen[watch_accept_cycle % 4] = 1;
+        wait_cycles(20 + pick(0, 7));
+      end
+      if (!(phase_seen[0] && phase_seen[1] && phase_seen[2] && phase_seen[3])) begin
+        fail($sformatf("channel %0d: single reads did not arrive at all four phases", channel));
+      end
+      gen_on = 0;
+      wait_quiet();
+    end
+    watch_key_on = 0;
+  endtask
+
+  // R2, full die region and R3
+  task automatic run_window();
+    int unsigned channel;
+    int unsigned die;
+    int unsigned count_before;
+    int unsigned delay;
+    max_cycles = 60000;
+    set_tags(4);
+    chan_latency_min = 10;
+    chan_latency_max = 14;
+
+    // R2, die holding 9 to 16 reads with arrivals around each issue
+    for (int it = 0; it < 16; it++) begin
+      if (it == 0) begin
+        cfg_write(REG_AGE_LIMIT, 0);
+      end
+      if (it == 8) begin
+        cfg_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
+      end
+      channel = (it * 7 + 3) % 16;
+      die     = (it * 3 + 5) % 8;
+      wait_quiet();
+      chan_force_low[channel] = 1;
+      for (int k = 0; k < 9 + it % 8; k++) begin
+        send_read(pick(0, 14), gen_tags[k % 2], channel, die);
+      end
+      wait_host_empty();
+      wait_cycles(20);
+      chan_force_low[channel] = 0;
+      for (int j = 0; j < 4; j++) begin
+        count_before = die_done[channel * 8 + die];
+        while (die_done[channel * 8 + die] == count_before) begin
+          tick();
+        end
+        delay = (it * 4 + j) % 16;
+        wait_cycles(delay);
+        send_read(pick(0, 14), gen_tags[j % 3], channel, die);
+      end
+      wait_quiet();
+    end
+    $write("R2 reads accepted k cycles after a descriptor of their die (k:count):");
+    for (int k = 0; k < 33; k++) begin
+      $write(" %0d:%0d", k - 16, arrival_offset[k]);
+    end
+    $display("");
+
+    // Full die region, 16 credits
+    for (int it = 0; it < 2; it++) begin
+      channel = 6 + it * 5;
+      die     = 2 + it;
+      wait_quiet();
+      chan_force_low[channel] = 1;
+      count_before = accepted;
+      for (int k = 0; k < 20; k++) begin
+        send_read(pick(0, 14), gen_tags[k % 3], channel, die);
+      end
+      wait_cycles(80);
+      $display("full region: channel %0d die %0d took %0d reads with chan_ready low",
+               channel, die, accepted - count_before);
+      if (accepted - count_before < 16 || accepted - count_before > 16 + intake_held) begin
+        fail($sformatf("channel %0d die %0d took %0d reads with chan_ready low, its region holds 16",
+                       channel, die, accepted - count_before));
+      end
+      if (!host_holding) begin
+        fail("intake did not stall on a die without credit");
+      end
+      chan_force_low[channel] = 0;
+      wait_quiet();
+    end
+
+    // R3, 128 descriptors to one channel while it issues
+    chan_latency_min = 3;
+    chan_latency_max = 6;
+    channel = 9;
+    send_read(0, gen_tags[0], 0, 0);
+    send_read(1, gen_tags[1], 1, 0);
+    wait_quiet();
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 128; k++) begin
+      send_read(k % 15, gen_tags[k % 2], channel, k % 8);
+    end
+    wait_host_empty();
+    log_accepts = 0;
+    if (accept_log.size() != 128) begin
+      fail($sformatf("R3 burst logged %0d accepts", accept_log.size()));
+    end else begin
+      $display("R3 burst of 128 accepted in %0d cycles", accept_log[127] - accept_log[0] + 1);
+      if (accept_log[127] - accept_log[0] != 127) begin
+        fail($sformatf("R3 burst to one channel took %0d cycles for 128 reads, intake is one per cycle",
+                       accept_log[127] - accept_log[0] + 1));
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      latency_trial(channel, p);
+    end
+    wait_quiet();
+    print_latency();
+  endtask
+
+  // R4 intake, slot map buckets and 64 pinned slots
+  task automatic measure_intake(string label, int unsigned threshold);
+    int unsigned rate;
+    gen_on = 1;
+    wait_cycles(500);
+    window_accepts = 0;
+    window_cycles  = 0;
+    window_on      = 1;
+    wait_cycles(2500);
+    window_on = 0;
+    gen_on    = 0;
+    rate = (window_accepts * 1000) / window_cycles;
+    $display("R4 intake with %s: %0d reads per 1000 cycles", label, rate);
+    if (rate < threshold) begin
+      fail($sformatf("intake with %s is %0d per 1000 cycles, below %0d", label, rate, threshold));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_tags();
+    int unsigned count_before;
+    int unsigned done_before;
+    max_cycles = 60000;
+    chan_latency_min = 6;
+    chan_latency_max = 24;
+
+    // Colliding pair
+    gen_tags.delete();
+    gen_tags.push_back(16'h0102);
+    gen_tags.push_back(16'h0201);
+    measure_intake("tags 0x0102 and 0x0201", 900);
+
+    // Random mix of 64 tags
+    set_tags(64);
+    measure_intake("64 random tags", 800);
+
+    // Six tags on one bucket, ways replaced while pinned
+    gen_tags.delete();
+    for (int k = 1; k <= 6; k++) begin
+      gen_tags.push_back({8'(k), 8'(k) ^ 8'h3C});
+    end
+    chan_latency_min = 20;
+    chan_latency_max = 60;
+    gen_on = 1;
+    wait_cycles(2000);
+    gen_on = 0;
+    wait_quiet();
+
+    // All 64 slots pinned
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c] = 1;
+    end
+    for (int i = 0; i < 64; i++) begin
+      send_read(i % 15, 16'h7700 | 16'(i), i % 16, i / 16);
+    end
+    wait_host_empty();
+    wait_cycles(30);
+    cfg_read_expect(REG_STATUS, 32'h1, 32'h3);
+    wait_host_empty();
+    wait_cycles(10);
+    count_before = accepted;
+    for (int j = 0; j < 4; j++) begin
+      send_read(3, 16'h77F0 | 16'(j), 5, 4 + j);
+    end
+    wait_cycles(120);
+    $display("64 slots pinned: %0d reads with new key tags accepted", accepted - count_before);
+    if (accepted - count_before > intake_held || !host_holding) begin
+      fail($sformatf("%0d reads with new key tags accepted while all 64 slots were pinned",
+                     accepted - count_before));
+    end
+    done_before = done_total;
+    chan_force_low[5] = 0;
+    wait_host_empty();
+    if (done_at_last_accept == done_before) begin
+      fail("new key tags all accepted before any pinned read completed");
+    end
+    wait_cycles(200);
+    for (int j = 0; j < 4; j++) begin
+      logic [5:0] slot;
+      bit         freed;
+      slot  = key_slot[16'h77F0 | 16'(j)];
+      freed = 0;
+      for (int i = 5; i < 64; i += 16) begin
+        if (key_slot[16'h7700 | 16'(i)] == slot) begin
+          freed = 1;
+        end
+      end
+      if (!freed) begin
+        fail($sformatf("key 0x%04h got slot %0d, which no completed read had released",
+                       16'h77F0 | 16'(j), slot));
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c] = 0;
+    end
+    wait_quiet();
+    cfg_read_expect(REG_STATUS, 32'h0, 32'h3);
+    wait_quiet();
+  endtask
+
+  // R5 drain with holes and the full host queue
+  task automatic run_drain();
+    int unsigned queue;
+    int unsigned base;
+    int unsigned held [5];
+    int unsigned done_before;
+    int unsigned start;
+    max_cycles = 60000;
+    set_tags(8);
+    held = '{0, 10, 11, 30, 50};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      queue = 3 + pass;
+      cpl_ready_pct = pass == 0 ? 100 : 60;
+      chan_latency_min = 4;
+      chan_latency_max = 60;
+      base = accept_count[queue];
+      for (int h = 0; h < 5; h++) begin
+        hold_rtag[{queue[3:0], 7'((base + held[h]) % 128)}] = 1;
+      end
+      done_before = done_total;
+      for (int i = 0; i < 64; i++) begin
+        send_read(queue, gen_tags[i % 8], i % 16, i / 16);
+      end
+      start = cycle;
+      while (done_total - done_before < 59) begin
+        tick();
+        if (cycle - start > 3000) begin
+          fail("R5: done events not accepted");
+          finish_run();
+        end
+      end
+      wait_cycles(40);
+      if (outstanding[queue] != 64) begin
+        fail($sformatf("R5: queue %0d returned %0d reads while its head was not done",
+                       queue, 64 - outstanding[queue]));
+      end
+      for (int h = 0; h < 5; h++) begin
+        hold_rtag[{queue[3:0], 7'((base + held[h]) % 128)}] = 0;
+        start = cycle;
+        while (outstanding[queue] != 64 - (h < 4 ? held[h + 1] : 64)) begin
+          tick();
+          if (cycle - start > 500) begin
+            fail($sformatf("R5: queue %0d stuck with %0d outstanding after release %0d",
+                           queue, outstanding[queue], h));
+            finish_run();
+          end
+        end
+        wait_cycles(30);
+        if (outstanding[queue] != 64 - (h < 4 ? held[h + 1] : 64)) begin
+          fail($sformatf("R5: queue %0d drained past the hole at seq %0d", queue, held[h + 1]));
+        end
+      end
+      if (pass == 0) begin
+        for (int k = 31; k < 50; k++) begin
+          if (r_cpl_at[entry_of(queue, base + k)] != r_cpl_at[entry_of(queue, base + k - 1)] + 1) begin
+            fail($sformatf("R5: drain of done entries %0d and %0d not in consecutive cycles", k - 1, k));
+          end
+        end
+        for (int k = 51; k < 64; k++) begin
+          if (r_cpl_at[entry_of(queue, base + k)] != r_cpl_at[entry_of(queue, base + k - 1)] + 1) begin
+            fail($sformatf("R5: drain of done entries %0d and %0d not in consecutive cycles", k - 1, k));
+          end
+        end
+      end
+      wait_quiet();
+    end
+    cpl_ready_pct = 100;
+
+    // Full host queue
+    queue = 5;
+    cpl_force_low = 1;
+    chan_latency_min = 4;
+    chan_latency_max = 20;
+    for (int i = 0; i < 130; i++) begin
+      send_read(queue, gen_tags[i % 8], i % 16, (i / 16) % 8);
+    end
+    start = cycle;
+    while (done_total < 1 || outstanding[queue] < 128) begin
+      tick();
+      if (cycle - start > 4000) begin
+        fail($sformatf("full queue: only %0d reads accepted", outstanding[queue]));
+        finish_run();
+      end
+    end
+    wait_cycles(300);
+    if (outstanding[queue] != 128 || !host_holding) begin
+      fail($sformatf("full queue: %0d outstanding, host holding %0b", outstanding[queue], host_holding));
+    end
+    cpl_force_low = 0;
+    wait_quiet();
+  endtask
+
+  // R6 and resets alone, mid-traffic, back to back
+  task automatic run_reset();
+    int unsigned start;
+    int unsigned stale_seen;
+    max_cycles = 60000;
+    set_tags(16);
+
+    // R6, channels keep their work across the reset
+    chan_keep_on_reset = 1;
+    chan_latency_min = 20;
+    chan_latency_max = 90;
+    gen_queue_min = 0;
+    gen_queue_max = 7;
+    gen_rate_pct  = 70;
+    gen_on        = 1;
+    wait_cycles(pick(400, 900));
+    gen_on = 0;
+    reset_pulse(0, 1);
+    gen_queue_min = 8;
+    gen_queue_max = 14;
+    gen_on        = 1;
+    wait_ready_after_reset();
+    check_first_access();
+    stale_seen = 0;
+    for (int c = 0; c < 16; c++) begin
+      stale_seen = stale_seen + channel_stale[c];
+    end
+    start = cycle;
+    while (1) begin
+      int unsigned stale;
+      stale = 0;
+      for (int c = 0; c < 16; c++) begin
+        stale = stale + channel_stale[c];
+      end
+      if (stale == 0) begin
+        break;
+      end
+      tick();
+      if (cycle - start > 2000) begin
+        fail("stale done events not taken after reset");
+        finish_run();
+      end
+    end
+    $display("R6: %0d reads in the channels across reset, %0d done events dropped", stale_seen, drop_total);
+    if (stale_seen == 0) begin
+      fail("R6: no read was in a channel at reset");
+    end
+    gen_queue_min = 0;
+    gen_queue_max = 14;
+    wait_cycles(800);
+    gen_on = 0;
+    wait_quiet();
+    chan_keep_on_reset = 0;
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    wait_quiet();
+
+    // Reset alone in mid-traffic, channels drop their work
+    chan_latency_min = 8;
+    chan_latency_max = 40;
+    gen_rate_pct = 80;
+    gen_on = 1;
+    wait_cycles(pick(300, 700));
+    cfg_read(REG_ID);
+    wait_cycles(pick(0, 3));
+    reset_pulse(0, 1);
+    wait_ready_after_reset();
+    check_first_access();
+    wait_cycles(500);
+    gen_on = 0;
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    cfg_read(REG_BAD_PACKETS);
+    cfg_read(REG_AGE_LIMIT);
+    wait_quiet();
+
+    // Back to back minimum resets from a random state
+    for (int it = 0; it < 3; it++) begin
+      cfg_write(REG_AGE_LIMIT, pick(1, 200));
+      gen_on = 1;
+      wait_cycles(pick(200, 500));
+      gen_on = 0;
+      reset_pulse(0, 0);
+      wait_cycles(pick(1, 3));
+      reset_pulse(0, 1);
+      gen_on = 1;
+      wait_ready_after_reset();
+      check_first_access();
+      cfg_read(REG_AGE_LIMIT);
+      wait_cycles(400);
+      gen_on = 0;
+      wait_quiet();
+    end
+
+    // Reset asserted in the first cycle after reset ends
+    gen_on = 1;
+    wait_cycles(300);
+    gen_on = 0;
+    reset_pulse(0, 1);
+    wait_ready_after_reset();
+    reset_pulse(0, 1, 1);
+    gen_on = 1;
+    wait_ready_after_reset();
+    check_first_access();
+    wait_cycles(600);
+    gen_on = 0;
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    wait_quiet();
+  endtask
+
+  // Backpressure on every interface at once
+  task automatic run_stress();
+    max_cycles = 60000;
+    set_tags(16);
+    chan_latency_min  = 2;
+    chan_latency_max  = 60;
+    chan_room_min     = 2;
+    chan_room_max     = 3;
+    chan_start_pct    = 40;
+    chan_done_gap_pct = 40;
+    chan_bogus_permil = 20;
+    lane_room_min     = 2;
+    lane_room_max     = 3;
+    lane_take_pct     = 35;
+    host_gap_pct      = 30;
+    cpl_ready_pct     = 50;
+    gen_queue_max     = 14;
+    cfg_write(REG_AGE_LIMIT, 2);
+    gen_on = 1;
+    for (int k = 0; k < 16; k++) begin
+      wait_cycles(500);
+      send(config_packet(4'(pick(4, 15)), 12'(random32()), random32()));
+      cfg_read(REG_AGE_LIMIT);
+      if (k % 4 == 0) begin
+        chan_force_low[pick(0, 15)] = 1;
+        lane_force_low[pick(0, 7)]  = 1;
+      end else begin
+        for (int c = 0; c < 16; c++) begin
+          chan_force_low[c] = 0;
+        end
+        for (int l = 0; l < 8; l++) begin
+          lane_force_low[l] = 0;
+        end
+      end
+    end
+    gen_on = 0;
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c] = 0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      lane_force_low[l] = 0;
+    end
+    chan_bogus_permil = 0;
+    wait_quiet();
+    wait_cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    cfg_read(REG_BAD_PACKETS);
+    wait_quiet();
+    $display("stress: %0d reads, %0d bogus done events dropped, max bypass %0d (AGE_LIMIT 2)",
+             completed, drop_total, max_bypass);
+  endtask
+
+  // Aging bound
+  task automatic run_aging();
+    int unsigned limits [4];
+    logic [15:0] tag_a;
+    logic [15:0] tag_b;
+    int unsigned entry_b;
+    int unsigned start;
+    max_cycles = 60000;
+    limits = '{0, 1, 3, 6};
+    tag_a  = 16'h1111;
+    tag_b  = 16'h2468;
+    chan_latency_min = 6;
+    chan_latency_max = 12;
+    for (int it = 0; it < 4; it++) begin
+      cfg_write(REG_AGE_LIMIT, limits[it]);
+      wait_quiet();
+
+      // Key A pinned on channel 4, lanes of partition 1 warmed with A
+      chan_force_low[4] = 1;
+      send_read(1, tag_a, 4, 7);
+      send_read(1, tag_a, 5, 0);
+      send_read(1, tag_a, 5, 1);
+      wait_host_empty();
+      wait_cycles(60);
+
+      // Die 2 of channel 6 holds B, then A reads
+      chan_force_low[6] = 1;
+      wait_cycles(4);
+      entry_b = entry_of(2, accept_count[2]);
+      tag_b = 16'h2468 + 16'(it) * 16'h0111;
+      send_read(2, tag_b, 6, 2);
+      for (int k = 0; k < limits[it] + 4; k++) begin
+        send_read(1, tag_a, 6, 2);
+      end
+      wait_host_empty();
+      wait_cycles(30);
+      chan_force_low[6] = 0;
+      start = cycle;
+      while (!r_issued[entry_b]) begin
+        tick();
+        if (cycle - start > 2000) begin
+          fail("aging: oldest read never issued");
+          finish_run();
+        end
+      end
+      $display("aging: AGE_LIMIT %0d, oldest read issued after %0d younger reads", limits[it], r_bypass[entry_b]);
+      if (r_bypass[entry_b] != limits[it]) begin
+        fail($sformatf("AGE_LIMIT %0d: oldest read issued after %0d younger matching reads",
+                       limits[it], r_bypass[entry_b]));
+      end
+      chan_force_low[4] = 0;
+      wait_quiet();
+    end
+
+    // Deep dies with one hot key
+    cfg_write(REG_AGE_LIMIT, 4);
+    set_tags(6);
+    gen_main_tag_pct = 70;
+    gen_die_mask     = 8'h03;
+    gen_rate_pct     = 60;
+    chan_latency_min = 10;
+    chan_latency_max = 30;
+    gen_on = 1;
+    wait_cycles(4000);
+    gen_on = 0;
+    wait_quiet();
+    $display("aging: deep dies with AGE_LIMIT 4, max bypass %0d", max_bypass);
+    cfg_read(REG_AGE_LIMIT);
+    wait_quiet();
+  endtask
+
+  // Configuration registers
+  task automatic run_config();
+    logic [11:0] listed [11];
+    logic [11:0] unlisted [6];
+    listed   = '{REG_ID, REG_CONTROL, REG_AGE_LIMIT, REG_STATUS, 12'h004, 12'h005, 12'h006, 12'h007,
+                 REG_BAD_PACKETS, REG_BIST_STATUS, REG_BIST_FAIL};
+    unlisted = '{12'h009, 12'h00F, 12'h012, 12'h020, 12'h100, 12'hFFF};
+    max_cycles = 40000;
+
+    // Reset values
+    foreach (listed[i]) begin
+      cfg_read(listed[i]);
+    end
+    foreach (unlisted[i]) begin
+      cfg_read(unlisted[i]);
+    end
+    cfg_read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
+    wait_quiet();
+
+    // Every register written with ones, then with a pattern, each read back at once
+    foreach (listed[i]) begin
+      cfg_write(listed[i], 32'hFFFF_FFFF);
+      cfg_read(listed[i]);
+    end
+    foreach (unlisted[i]) begin
+      cfg_write(unlisted[i], 32'hDEAD_BEEF);
+      cfg_read(unlisted[i]);
+    end
+    foreach (listed[i]) begin
+      cfg_read(listed[i]);
+    end
+    wait_quiet();
+    cfg_write(REG_AGE_LIMIT, 32'h0000_005A);
+    cfg_read(REG_AGE_LIMIT);
+    cfg_write(REG_AGE_LIMIT, 32'h1234_5600);
+    cfg_read(REG_AGE_LIMIT);
+    cfg_write(REG_AGE_LIMIT, 32'h0000_00A5);
+    cfg_read(REG_AGE_LIMIT);
+    cfg_read_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF);
+    wait_quiet();
+
+    // Packets of unknown type
+    send(config_packet(4'h0, 12'h002, 32'h0));
+    send(config_packet(4'h4, 12'h002, 32'h0));
+    send(config_packet(4'h7, 12'h002, 32'h1));
+    send(config_packet(4'hF, 12'h000, 32'h0));
+    cfg_read(REG_BAD_PACKETS);
+    cfg_read(REG_AGE_LIMIT);
+    wait_quiet();
+
+    // Dropped done events per partition
+    for (int p = 0; p < 4; p++) begin
+      chan_bogus_once[p * 4 + p] = p + 1;
+    end
+    wait_cycles(60);
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    wait_quiet();
+    if (drop_total != 10) begin
+      fail($sformatf("bench made 10 bogus done events, %0d transferred", drop_total));
+    end
+
+    // Configuration reads back to back with the completion link stalled
+    cpl_force_low = 1;
+    cfg_read(REG_ID);
+    cfg_read(REG_AGE_LIMIT);
+    cfg_read(REG_DROP_COUNT0 + 12'd3);
+    wait_cycles(40);
+    cpl_force_low = 0;
+    wait_quiet();
+
+    // Configuration reads among read completions
+    gen_on = 1;
+    gen_rate_pct = 80;
+    for (int k = 0; k < 30; k++) begin
+      wait_cycles(pick(10, 60));
+      cfg_read(k % 2 == 0 ? REG_ID : REG_AGE_LIMIT);
+      if (k == 15) begin
+        cfg_write(REG_AGE_LIMIT, 32'h0000_0007);
+      end
+    end
+    gen_on = 0;
+    wait_quiet();
+    cfg_read(REG_AGE_LIMIT);
+    cfg_read(REG_BAD_PACKETS);
+    wait_quiet();
+  endtask
+
+  // March on all macros in bist mode
+  task automatic run_bist();
+    logic [24:0] expected_fail;
+    int unsigned fault_expect;
+    int unsigned start;
+    bit          fault_run;
+    max_cycles = 30000;
+    fault_run = $value$plusargs("fault_expect=%d", fault_expect);
+    expected_fail = fault_run ? (25'h1 << fault_expect) : 25'h0;
+
+    reset_pulse(1, 0);
+    wait_ready_after_reset();
+    cfg_read_expect(REG_STATUS, 32'h2, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF);
+    send_read(0, 16'h1234, 0, 0);
+    cfg_read(REG_BAD_PACKETS);
+    wait_quiet();
+
+    // March
+    cfg_write(REG_CONTROL, 32'h1);
+    wait_host_empty();
+    wait_cycles(100);
+    cfg_read_expect(REG_BIST_STATUS, 32'h2, 32'h3);
+    start = cycle;
+    while (!bist_done_seen) begin
+      tick();
+      if (cycle - start > 8000) begin
+        fail("mbist_done not raised 8000 cycles after the march started");
+        finish_run();
+      end
+    end
+    $display("march done %0d cycles after the CONTROL write", bist_done_cycle - bist_start_cycle);
+    if (bist_done_cycle - bist_start_cycle > 6000) begin
+      fail($sformatf("march took %0d cycles, limit 6000", bist_done_cycle - bist_start_cycle));
+    end
+    wait_cycles(4);
+    if (mbist_fail != expected_fail) begin
+      fail($sformatf("mbist_fail 0x%07h, expected 0x%07h", mbist_fail, expected_fail));
+    end
+    cfg_read_expect(REG_BIST_STATUS, {29'h0, expected_fail != 0, 2'b01}, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_BIST_FAIL, {7'h0, expected_fail}, 32'hFFFF_FFFF);
+    wait_quiet();
+    wait_cycles(20);
+    if (!mbist_done) begin
+      fail("mbist_done fell count_before reset");
+    end
+
+    // Back to func mode
+    reset_pulse(0, 0);
+    wait_ready_after_reset();
+    if (mbist_done || mbist_fail != 0) begin
+      fail("mbist_done or mbist_fail still high after reset");
+    end
+    cfg_read_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF);
+    cfg_read_expect(REG_STATUS, 32'h0, 32'h2);
+    wait_quiet();
+    if (!fault_run) begin
+      gen_on = 1;
+      wait_cycles(2000);
+      gen_on = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng         = seed_for(seed, 7);
+    if (!$value$plusargs("intake_held=%d", intake_held)) begin
+      intake_held = 0;
+    end
+    error_count = 0;
+    cycle       = 0;
+    max_cycles  = 60000;
+    scan_clk    = 0;
+    scan_mode   = 0;
+    scan_en     = 0;
+    scan_in     = '0;
+    mbist_mode  = 0;
+    rst_n       = 0;
+    host_req_valid = 0;
+    host_req_data  = '0;
+    host_cpl_ready = 0;
+    reset_low_cycles     = 0;
+    awaiting_ready       = 0;
+    first_accept_pending = 0;
+    last_progress        = 0;
+    window_on    = 0;
+    log_accepts  = 0;
+    watch_key_on = 0;
+    cfg_responses = 0;
+    early_reuse   = 0;
+    cfg_overlap   = 0;
+    credit_excess = 0;
+    accepted   = 0;
+    completed  = 0;
+    issued     = 0;
+    done_total = 0;
+    drop_total = 0;
+    max_bypass = 0;
+    for (int d = 0; d < 128; d++) begin
+      die_done[d]       = 0;
+      die_last_issue[d] = 0;
+    end
+    for (int k = 0; k < 33; k++) begin
+      arrival_offset[k] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        latency_seen[p][k] = 0;
+      end
+    end
+    for (int q = 0; q < 16; q++) begin
+      early_reuse_reported[q] = 0;
+    end
+    watch_accepts      = 0;
+    window_accepts     = 0;
+    window_completions = 0;
+    window_cycles      = 0;
+    flush_scoreboard();
+    default_knobs();
+    $display("run %s seed %0d period %0d ps", test_name, seed, period_ps);
+
+    // Power-up reset of the minimum length
+    repeat (16) begin
+      @(posedge core_clk);
+    end
+    #0.2;
+    rst_n = 1;
+    wait_ready_after_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "phases":   run_phases();
+      "window":   run_window();
+      "tags":     run_tags();
+      "drain":    run_drain();
+      "reset":    run_reset();
+      "stress":   run_stress();
+      "aging":    run_aging();
+      "config":   run_config();
+      "bist":     run_bist();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    $display("%s: %0d reads accepted, %0d issued, %0d completed, %0d done events dropped, %0d cycles",
+             test_name, accepted, issued, completed, drop_total, cycle);
+    if (early_reuse + cfg_overlap + credit_excess > 0) begin
+      $display("repeats: %0d reads accepted with 128 outstanding in their queue, %0d configuration reads accepted over an outstanding one, %0d reads beyond a die's credits",
+               early_reuse, cfg_overlap, credit_excess);
+    end
+    finish_run();
+  end
+
+endmodule
