@@ -22,3 +22,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/rcs_quad/rcs_quad.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/rcs_quad/rcs_quad.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/rcs_quad/rcs_quad.sdc"]
+
+# Boundary budgets, 440 ps inside for top-side ports, die budget plus 40 ps on the south
+[[timing.port]]
+name      = "chan_*"
+input_ns  = [0.0, 0.485]
+output_ns = [0.0, 0.485]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lane_*"
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.641]
+output_ns = [0.0, 0.641]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5

@@ -1,0 +1,34 @@
+# ============================================================================
+# views.tcl  Abstract LEF or one corner's timing model of a block
+# ============================================================================
+
+# The LEF needs VIEW_DB and VIEW_LEF. A timing model needs VIEW_DB, VIEW_SDC,
+# VIEW_MODE, VIEW_CORNER, VIEW_VT, VIEW_MACROS and VIEW_LIB, and takes one
+# corner a session: with several loaded, every model gets the slow corner's
+# clock to output.
+source flow/common/asap7.tcl
+
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  exit
+}
+
+asap7_read_liberty $::env(VIEW_CORNER) $::env(VIEW_VT) $::env(VIEW_MACROS)
+asap7_wire_rc
+
+# The SDC leaves its input driver out, which the model would otherwise count
+# into every arc
+set ::sdc_for_views   1
+set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+read_sdc $::env(VIEW_SDC)
+estimate_parasitics -placement
+
+# The model counts from the clock port, so no source latency is added
+set_clock_latency -source 0 [all_clocks]
+write_timing_model \
+  -library_name [$block getName]_$::env(VIEW_CORNER) \
+  -cell_name    [$block getName] \
+  $::env(VIEW_LIB)
