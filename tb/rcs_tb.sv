@@ -2032,8 +2032,9 @@ module rcs_tb;
       seed = 1;
     end
     rng         = seed_for(seed, 7);
+    // Intake may hold two packets behind one that waits
     if (!$value$plusargs("intake_held=%d", intake_held)) begin
-      intake_held = 0;
+      intake_held = 2;
     end
     error_count = 0;
     cycle       = 0;
