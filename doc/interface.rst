@@ -274,6 +274,7 @@ done events of one partition in one cycle       all accepted, forwarded one per 
 two lane requests for one lane                  sent in round-robin order of channels
 slot reallocated to a new tag                   retire pulse in the cycle of its first dispatch
 retire equal to a lane slot register            that register is cleared to no slot
+retire equal to a waiting lane request's slot   once sent, the request leaves its lane register at no slot
 configuration write and read in one packet      not possible, one type per packet
 ==============================================  ============================================================
 
