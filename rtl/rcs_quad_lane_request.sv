@@ -57,6 +57,8 @@ module rcs_quad_lane_request
   logic [CHANNELS-1:0]                   source_valid;
   logic [CHANNELS-1:0]                   source_lane;
   logic [CHANNELS-1:0][REQUEST_BITS-1:0] source_request;
+  logic [CHANNELS-1:0]                   hold_retired;
+  logic [CHANNELS-1:0]                   source_retired;
 
   // A new descriptor passes straight on when its lane is free
   always_comb begin
@@ -64,6 +66,24 @@ module rcs_quad_lane_request
       source_valid[c]   = hold_valid[c] || desc_valid[c];
       source_lane[c]    = hold_valid[c] ? hold_lane[c] : desc_lane[c];
       source_request[c] = hold_valid[c] ? hold_request[c] : desc_entry[c][ENTRY_KEY_LSB +: REQUEST_BITS];
+    end
+  end
+
+  // A request whose slot was retired while it waited leaves no hint behind
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_retired[c] = (hold_valid[c] && hold_retired[c])
+                       || (retire_valid_q && retire_slot_q == source_request[c][KEY_BITS +: SLOT_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_retired <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hold_retired[c] <= source_valid[c] && !lane_grant[c] && source_retired[c];
+      end
     end
   end
 
@@ -146,14 +166,16 @@ module rcs_quad_lane_request
   for (genvar c = 0; c < CHANNELS; c++) begin : g_copy
     for (genvar l = 0; l < LANES; l++) begin : g_lane_slot
       logic [SLOT_BITS-1:0] sent_slot;
+      logic                 sent_retired;
 
-      assign sent_slot = source_request[lane_pick[l]][KEY_BITS +: SLOT_BITS];
+      assign sent_slot    = source_request[lane_pick[l]][KEY_BITS +: SLOT_BITS];
+      assign sent_retired = source_retired[lane_pick[l]];
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           lane_slot_valid[c][l] <= 1'b0;
         end else if (lane_found[l]) begin
-          lane_slot_valid[c][l] <= 1'b1;
+          lane_slot_valid[c][l] <= !sent_retired;
         end else if (retire_valid_q && retire_slot_q == lane_slot[c][l]) begin
           lane_slot_valid[c][l] <= 1'b0;
         end
