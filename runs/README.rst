@@ -1,0 +1,28 @@
+.. ============================================================================
+.. README.rst  Table of implementation runs
+.. ============================================================================
+
+==========================
+Smolikas-RCS run records
+==========================
+
+1 Runs
+======
+
+Each row is one run of the flow that decided something. Slack figures are in
+ps at the slow corner (setup) and the fast corner (hold) in the func mode,
+from the project's own timing sessions with ideal clocks and estimated wires
+until the clock tree exists. Overflow and DRC count are blank before routing.
+Figures resting on the typical-only SRAM views are estimates.
+
+=====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
+Run    Level       Stage reached  WNS       TNS     Hold     Overflow  DRC    Cells       Area (um2)
+=====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
+r01    rcs_quad    placement      +106.4    0       -4.6     .         .      49,624      7,862 (synth)
+r02    rcs_quad    placement      +136.5    0       -4.9     .         .      40,350      6,696 (synth)
+=====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
+
+The records below give cause, fix and figures.
+
+* r01_quad_first_synthesis.rst (window depth 8, first cell count)
+* r02_quad_placed_w4.rst (window depth 4, placed partition)
