@@ -1,5 +1,5 @@
 .. ============================================================================
-.. README.rst  Protocol models of the slot map and reorder path
+.. formal.rst  Protocol models of the slot map and reorder path
 .. ============================================================================
 
 ==============================

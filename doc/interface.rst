@@ -172,7 +172,9 @@ Kind        Word                     Fields
 Unlisted bits are zero. The reorder tag is ``{queue[3:0], seq[6:0]}``. A
 host queue holds at most 128 reads, counted from the acceptance of a read
 descriptor to the transfer of its completion word, so a reorder tag is never
-used by two reads at once. After
+used by two reads at once. Because ``host_req_ready`` is registered and can't
+see the next packet's queue, it is low for every packet while any queue would
+reach 128 reads with one more acceptance. After
 reset, the n-th read descriptor accepted for a queue gets ``seq = n mod 128``,
 counting from zero.
 
@@ -269,7 +271,7 @@ arrival while a refill of that die is in flight arrival joins the overflow tail,
 descriptor for a die without credit             intake stalls until the credit returns
 descriptor for a full host queue                intake stalls until that queue's head is returned
 completions for one reorder bank in one cycle   round-robin between partitions, losers see cpl_ready low
-drain read and completion on one reorder bank   completion write first, drain read of that bank waits
+drain read and completion on one reorder bank   drain read first, the completion waits with cpl_ready low
 done events of one partition in one cycle       all accepted, forwarded one per cycle
 two lane requests for one lane                  sent in round-robin order of channels
 slot reallocated to a new tag                   retire pulse in the cycle of its first dispatch

@@ -124,7 +124,7 @@ of the read-then-write pipeline.
 ------------------------
 
 Each die keeps its pending reads in age order. The window holds the oldest
-``WINDOW_DEPTH`` reads (W, 8 in this release) in flops as ``{valid,
+``WINDOW_DEPTH`` reads (W, 4 in this release) in flops as ``{valid,
 index[3:0], slot[5:0]}``, and the overflow list holds the region indices of
 the rest. When a read leaves the window, the positions behind it shift down
 and the oldest overflow index is refilled by a bank read that fetches its
@@ -373,21 +373,18 @@ once, so all four instances have identical chains. SDFH has only an inverted
 output, so each chain may invert, and the shift simulation accounts for it.
 A chain holds at most 400 flops. The chain count of a level is
 ceil(1.1 x flops / 400), which keeps 10% room for flops added after
-synthesis. The counts are listed below for the planned and the largest window
-depth.
+synthesis. The counts below come from the first synthesis of each level
+(runs r01 and r02) at the chosen window depth.
 
 ================  ===========  ===================  ===================
 Level             Flops        ceil(1.1 x F / 400)  ``rcs_pkg`` value
 ================  ===========  ===================  ===================
-rcs_quad, W = 8   6,600        19                   20
-rcs_quad, W = 10  7,176        20                   20
-rcs_top           5,900        17                   18
+rcs_quad, W = 4   6,969        20                   20
+rcs_top           7,702        22                   22
 ================  ===========  ===================  ===================
 
-The package values cover the partition up to W = 10 and the top up to 6,545
-flops. They are re-derived from the flop count of the first synthesis. The
-top has 18 + 4 x 20 = 98 scan inputs and outputs on the west edge, its own
-chains first. A chain of 330 flops shifts in 3.3 us at 100 MHz.
+The top has 22 + 4 x 20 = 102 scan inputs and outputs on the west edge, its own
+chains first. A chain of 350 flops shifts in 3.5 us at 100 MHz.
 
 10.2 Memory BIST
 ----------------
@@ -630,3 +627,21 @@ W      Partition flops   Chains
 
 W is set at the first synthesis, within 4 to 10, to the value that comes
 nearest the cell estimate, and ``WINDOW_DEPTH`` in ``rcs_pkg`` records it.
+
+The first syntheses (runs r01 and r02) gave the counts below. The partition
+stays above its estimate at the smallest legal depth, so W is 4. The top's
+count is from a yosys mapping of the top alone with the slow-corner library,
+before the flow's own synthesis.
+
+==================  ==========  ==========  ===========================
+Level               Flops       Cells       Source
+==================  ==========  ==========  ===========================
+rcs_quad, W = 8     8,157       49,624      ORFS synthesis, run r01
+rcs_quad, W = 4     6,969       40,350      ORFS synthesis, run r02
+rcs_top             7,702       39,478      yosys, partitions as boxes
+==================  ==========  ==========  ===========================
+
+Each die instance holds about 150 flops at W = 4 and most of the logic,
+because every window position selects between hold, shift, a new entry and a
+refill. The top's excess lies in the slot map's 64 pin counters and tag
+compares and the 2,048 done flags with their head lookups.

@@ -7,7 +7,7 @@ package rcs_pkg;
   // Sizing
   localparam int WINDOW_DEPTH      = 4;
   localparam int SCAN_CHAINS_QUAD  = 20;
-  localparam int SCAN_CHAINS_TOP   = 18;
+  localparam int SCAN_CHAINS_TOP   = 22;
   localparam int SCAN_CHAINS_ALL   = SCAN_CHAINS_TOP + 4 * SCAN_CHAINS_QUAD;
 
   // Partition structure

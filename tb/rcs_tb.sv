@@ -821,7 +821,8 @@ module rcs_tb;
         end
       end
       PKT_CFG_READ: begin
-        if (cfg_wait_addr.size() - (response_now ? 1 : 0) > intake_held) begin
+        // The response of this edge may already be off the list
+        if (int'(cfg_wait_addr.size()) - (response_now ? 1 : 0) > int'(intake_held)) begin
           cfg_overlap = cfg_overlap + 1;
           if (cfg_overlap == 1) begin
             fail($sformatf("configuration read of 0x%03h accepted while %0d earlier responses are outstanding",
