@@ -224,9 +224,11 @@ module rcs_top_slot_map
                             ~resolve_live_q[2] ? 2'd2 :
                             ~resolve_live_q[3] ? 2'd3 : replace_pointer_q;
 
-  always_comb begin
-    resolve_word = resolve_bucket_q;
-    resolve_word[7*resolve_free_way +: 7] = {1'b1, candidate_q};
+  // The Yosys Verilog of a variable part-select write loses the other ways
+  // under Verilator, so each way selects its own field.
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    assign resolve_word[7*w +: 7] = (resolve_free_way == 2'(w)) ? {1'b1, candidate_q}
+                                                                 : resolve_bucket_q[7*w +: 7];
   end
 
   assign resolve_slot = resolve_hit ? resolve_bucket_q[7*resolve_hit_way +: 6] : candidate_q;
