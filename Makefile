@@ -23,10 +23,10 @@ include flow/rcs_top/rules.mk
 check-rtl: check-rtl-top check-rtl-quad
 
 check-rtl-top:
-	$(SIGNOFF) run signoff/rcs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/rtl_top
+	$(SIGNOFF) run signoff/rcs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/rtl_top
 
 check-rtl-quad:
-	$(SIGNOFF) run signoff/rcs_quad.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/rtl_quad
+	$(SIGNOFF) run signoff/rcs_quad.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/rtl_quad
 
 .PHONY: model
 model:
@@ -50,6 +50,8 @@ early-top: $(TOP_BUILD)/1_synth.v
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci
-ci: check-rtl early
-	python3 scripts/check_floorplan.py --level rcs_quad
+.PHONY: ci check-floorplan
+ci: check-rtl early check-floorplan
+
+check-floorplan: $(QUAD_BUILD)/4_1_global_place.odb
+	python3 scripts/check_floorplan.py --level rcs_quad --odb $<

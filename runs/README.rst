@@ -20,9 +20,11 @@ Run    Level       Stage reached  WNS       TNS     Hold     Overflow  DRC    Ce
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 r01    rcs_quad    placement      +106.4    0       -4.6     .         .      49,624      7,862 (synth)
 r02    rcs_quad    placement      +136.5    0       -4.9     .         .      40,350      6,696 (synth)
+r03    rcs_quad    GDS, sign-off  +84.7     0       +5.8     0         0      41,633      6,042 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
 
 * r01_quad_first_synthesis.rst (window depth 8, first cell count)
 * r02_quad_placed_w4.rst (window depth 4, placed partition)
+* r03_quad_routed.rst (clock tree, routing, GDS and the first sign-off run)

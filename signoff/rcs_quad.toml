@@ -57,3 +57,8 @@ input_ns  = [0.0, 0.641]
 output_ns = [0.0, 0.641]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
+
+# The bench runs the whole design, so the top's macro needs its model here too
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]

@@ -39,3 +39,16 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
 reason = "outside reset pin, released through the two-flop synchronizer"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/rcs_top/rcs_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/rcs_top/rcs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/rcs_top/rcs_top.sdc"]

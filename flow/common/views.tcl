@@ -19,12 +19,28 @@ if {[info exists ::env(VIEW_LEF)]} {
 asap7_read_liberty $::env(VIEW_CORNER) $::env(VIEW_VT) $::env(VIEW_MACROS)
 asap7_wire_rc
 
+# A routed database is timed on extracted wires through its built tree,
+# a placed one on estimated wires with an ideal clock
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $routed
+
 # The SDC leaves its input driver out, which the model would otherwise count
 # into every arc
 set ::sdc_for_views   1
 set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 read_sdc $::env(VIEW_SDC)
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # The model counts from the clock port, so no source latency is added
 set_clock_latency -source 0 [all_clocks]

@@ -46,6 +46,37 @@ set pin_size       {0.024 0.192}
 set place_density  0.60
 set chain_limit    400
 
+# Clock tree: BUFx12 class leaves, wires estimated on M5, and bank clocks
+# hung this many buffer stages above their nearest leaf
+set clock_layer    M5
+set clock_buffers  {BUFx12f_ASAP7_75t_L}
+set clock_root     BUFx24_ASAP7_75t_L
+set bank_lead      2
+
+# Repair after the tree (ps), hold kept clear of extraction and flat timing
+set hold_margin    10
+
+# Routing layers, and the share of each layer's tracks held back from
+# global routing
+set route_bottom   M2
+set route_top      M6
+set clock_bottom   M4
+set route_adjustments {
+  M2 0.25
+  M3 0.25
+  M4 0.25
+  M5 0.25
+  M6 0.25
+}
+
+# Fillers and decaps of every flavour, each row taking its own implant
+set fill_cells {}
+foreach vt $flavours {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${filler}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
+
 # Session setup: database, views of the given corners, parasitics
 proc quad_open {database corners} {
   global flavours macros

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.tcl  Placed timing of one mode at one corner
+# timing.tcl  Timing of one mode at one corner
 # ============================================================================
 
 source flow/rcs_quad/settings.tcl
@@ -7,11 +7,28 @@ source flow/common/paths.tcl
 
 set mode   $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
-set report $build/reports/timing_${mode}_${corner}.rpt
 
-quad_open $build/4_3_place.odb $corner
-quad_constraints $mode
-estimate_parasitics -placement
+# The placed database by default, or the routed one named by STAGE_DB
+if {[info exists ::env(STAGE_DB)]} {
+  set stage  $::env(STAGE_DB)
+  set report $build/reports/timing_${stage}_${mode}_${corner}.rpt
+} else {
+  set stage  4_3_place
+  set report $build/reports/timing_${mode}_${corner}.rpt
+}
+
+quad_open $build/$stage.odb $corner
+
+# A routed database is timed through its tree on extracted wires
+if {$stage eq "4_3_place"} {
+  quad_constraints $mode
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  quad_constraints $mode
+}
 
 # Summary
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
