@@ -52,3 +52,11 @@ sdc  = ["flow/rcs_top/rcs_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/rcs_top/rcs_top.sdc"]
+
+# Test pins, the shift mode and every port's driver and load
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
