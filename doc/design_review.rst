@@ -32,7 +32,7 @@ test or run that covers it.
      - serious
      - The write takes the bank port first, and an entry is eligible only
        once its write is launched.
-     - bench run test=idle_die_phase, one read at each rotation phase
+     - bench run test=phases, one read to an idle die at each rotation phase
    * - R2
      - A read arriving during the refill of the oldest overflow entry took
        the free window position, and the refilled entry was dropped with its
@@ -40,21 +40,21 @@ test or run that covers it.
      - serious
      - A refill in flight counts as an occupied position, and arrivals join
        the overflow tail while the list is not empty or a refill is pending.
-     - bench run test=refill_arrival, arrival 0 to 6 cycles after an issue
+     - bench run test=window, 9 to 16 reads per die with arrivals around an issue
    * - R3
      - A burst of 128 descriptors to one channel overflowed a two-entry write
        buffer in the second 4-cycle frame.
      - serious
      - The buffer is removed. The write is launched in the cycle after
        arrival, and the issue read waits one cycle.
-     - bench run test=channel_burst
+     - bench run test=window, 128 reads to one channel in 128 cycles
    * - R4
      - Two tags hashing to one slot map entry (0x0102 and 0x0201) stalled
        intake for a whole NAND read time.
      - serious
      - Buckets of four ways, slot tags in flops, and replacement of a live
        way instead of a stall. Intake stalls only with all 64 slots pinned.
-     - bench run test=sustained with colliding tags and with 64 random tags
+     - bench run test=tags, colliding tags and 64 random tags
    * - R5
      - With the head lookup registered, a queue drained in one cycle still
        looked ready in the next, and entry h+1 was returned before its
@@ -62,7 +62,7 @@ test or run that covers it.
      - serious
      - done[head] and done[head+1] are both registered, and a queue drained
        in the last cycle is judged by head+1.
-     - bench run test=drain_holes
+     - bench run test=drain, one queue draining with holes
    * - R6
      - A done event from before a reset arrived in the first cycle after it,
        wrapped a pin count to 4,095 and set a done flag for an unsubmitted
@@ -70,21 +70,21 @@ test or run that covers it.
      - serious
      - Channels and lanes share ``rst_n``, and the partition drops and counts
        a done event for an idle die or another reorder tag.
-     - bench run test=reset_mid_traffic with stale done events
+     - bench run test=reset, channels running through reset with stale done events
    * - R7
      - Five registers from the ``chan_ready`` pin to the descriptor pin gave
        an issue latency of 5 to 8 cycles.
      - serious
      - The wrapper's read-data register is the descriptor port register, and
        the top's south band holds buffers only.
-     - bench run test=issue_latency at each rotation phase
+     - bench run test=phases, pin-to-pin cycles at each rotation phase
    * - R8
      - A boundary split of 650 ps and 431 ps plus uncertainty used the whole
        period and left nothing for OCV on the partition clock branches.
      - minor
      - The split is 600 ps on the top side and 440 ps on the partition side,
        with 41 ps kept for OCV.
-     - flat timing run at the slow corner with OCV
+     - flat timing run at the slow corner with OCV (not yet run)
    * - R9
      - Port, wrapper and lane copy registers were missing from the flop
        count, which then exceeded 16 chains of 400.
@@ -98,32 +98,36 @@ test or run that covers it.
      - minor
      - Macro clock pins are made to arrive early, or a hold-buffer channel is
        kept on each pin side. About 1,500 hold cells are counted.
-     - fast-corner hold report on wrapper to macro paths after clock tree
-       synthesis
+     - partition sign-off run r03, FF hold +5.8 ps with banks clocked
+       two tree stages early and no hold cell on a bank input
    * - S1
      - The channel descriptor named no die, so a channel could not tell which
        die a read was meant for.
      - serious
      - ``die[2:0]`` is added to the descriptor, which grows to 68 bits.
-     - bench run test=descriptor_fields
+     - every bench run, each descriptor's die field against its read
    * - S2
      - A descriptor already in the issue pipeline was lost when
        ``chan_ready`` fell, because the descriptor had no ready.
      - serious
      - A descriptor is valid for one cycle and always taken. At most two
        follow a falling ``chan_ready``, so the channel keeps room for two.
-     - bench run test=chan_ready_toggle
+     - every bench run, channel models fail on a third descriptor after
+       ``chan_ready`` falls
    * - S3
      - Two channels of a partition could send a request to one lane in the
        same cycle, and one request was lost.
      - serious
      - Each channel holds its request in a register, and each lane takes one
        waiting request per cycle in round-robin order of the channels.
-     - bench run test=lane_collision, reference model self-test
+     - every bench run, lane requests against descriptors, and the reference
+       model self-test
    * - S4
      - The march wrote every bit of a word alike, so a short between two
        bits of one word could not be detected.
      - serious
      - A second March C- pass uses an alternating background, 5,120
        operations in all within the limit of 6,000 cycles.
-     - march simulation with a bit short injected in one macro model
+     - bench run test=bist checks the march's cycle count. A run with two
+       shorted bits in one macro model is not built yet and is listed as
+       open
