@@ -318,7 +318,9 @@ served every four cycles. A channel is passed over while its sampled
 ``chan_ready`` is low or its last lane request is still waiting.
 
 A read matches a lane when its slot equals the slot of the last request sent
-to that lane. Inside a die the selector takes the oldest read if the die is
+to that lane. The match is a registered hint, so a read in its first cycles of
+eligibility, or just after a lane request changes a lane's slot, may be taken
+as not matching. The lane checks the key tag of every request. Inside a die the selector takes the oldest read if the die is
 aged, else the oldest read that matches either lane, else the oldest read.
 Between the idle dies with an eligible read it takes an aged die first, then a
 die whose choice matches a lane, then any die, each by round-robin. A matching

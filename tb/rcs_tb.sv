@@ -238,6 +238,18 @@ module rcs_tb;
   int unsigned  watch_accept_cycle;
   int unsigned  watch_accepts;
 
+  // Exact choice inside a die
+  bit           die_exact [128];
+  logic [15:0]  lane_tag_model [8];
+  bit           lane_tag_valid [8];
+  int unsigned  lane_change_cycle [8];
+  int unsigned  exact_checks;
+  int unsigned  exact_skips;
+  int unsigned  fresh_count;
+  bit           last_desc_lane [16];
+  bit           lane_log_on;
+  int unsigned  lane_log [$];
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -401,6 +413,12 @@ module rcs_tb;
       latency_armed[c] = 0;
     end
     lane_expect.delete();
+    for (int l = 0; l < 8; l++) begin
+      lane_tag_valid[l] = 0;
+    end
+    for (int d = 0; d < 128; d++) begin
+      die_exact[d] = 0;
+    end
     host_queue.delete();
     host_holding = 0;
     cfg_send_auto.delete();
@@ -477,6 +495,44 @@ module rcs_tb;
       end
     end
     return matching >= 0 ? matching : found;
+  endfunction
+
+  // Choice inside a die from the scheduling rules, while the die is alone
+  // on its channel and the lane slot registers have settled
+  function automatic void check_choice(int unsigned channel, int unsigned die_index, int entry);
+    int unsigned first_lane;
+    int          expected;
+    bit          settled;
+    first_lane = (channel / 4) * 2;
+    settled    = 1;
+    for (int l = 0; l < 2; l++) begin
+      if (cycle - lane_change_cycle[first_lane + l] < 12) begin
+        settled = 0;
+      end
+    end
+    if (!settled) begin
+      exact_skips = exact_skips + 1;
+      return;
+    end
+    exact_checks = exact_checks + 1;
+    expected     = die_pending[die_index][0];
+    if (die_bypass[die_index] < age_limit_model) begin
+      for (int i = WINDOW_DEPTH - 1; i >= 0; i--) begin
+        if (i < die_pending[die_index].size()) begin
+          for (int l = 0; l < 2; l++) begin
+            if (lane_tag_valid[first_lane + l] &&
+                lane_tag_model[first_lane + l] == r_key[die_pending[die_index][i]]) begin
+              expected = die_pending[die_index][i];
+            end
+          end
+        end
+      end
+    end
+    if (entry != expected) begin
+      fail($sformatf("channel %0d die %0d issued key 0x%04h (accepted in cycle %0d), the rules choose key 0x%04h (accepted in cycle %0d), %0d bypasses, AGE_LIMIT %0d",
+                     channel, die_index % 8, r_key[entry], r_accept[entry], r_key[expected],
+                     r_accept[expected], die_bypass[die_index], age_limit_model));
+    end
   endfunction
 
   // Descriptor against its submitted read
@@ -556,6 +612,10 @@ module rcs_tb;
       end
     end
     r_bypass[entry] = die_bypass[die_index];
+    last_desc_lane[channel] = lane_bit;
+    if (die_exact[die_index] && position >= 0) begin
+      check_choice(channel, die_index, entry);
+    end
     if (position < 0) begin
       fail($sformatf("rtag 0x%03h missing from the age list of channel %0d die %0d", rtag, channel, die));
     end else begin
@@ -615,6 +675,12 @@ module rcs_tb;
                      lane, rtag, request, lane_expect[lane * 2048 + rtag]));
     end
     lane_expect.delete(lane * 2048 + rtag);
+    lane_tag_model[lane]    = request[15:0];
+    lane_tag_valid[lane]    = 1;
+    lane_change_cycle[lane] = cycle;
+    if (lane_log_on) begin
+      lane_log.push_back(lane * 4 + request[34:33]);
+    end
     if (lane_wait[channel] && lane_wait_rtag[channel] == rtag) begin
       lane_wait[channel] = 0;
     end
@@ -1479,6 +1545,25 @@ module rcs_tb;
     gen_on = 0;
     wait_quiet();
 
+    // Slots hold nine reads at once, in rounds of 32 new tags, so the
+    // round-robin allocation passes every slot before all 64 are pinned
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 16; c++) begin
+        chan_force_low[c] = 1;
+      end
+      for (int i = 0; i < 32; i++) begin
+        for (int r = 0; r < 9; r++) begin
+          send_read((i * 9 + r) % 15, 16'h6600 | 16'(round * 32 + i), ((i * 9 + r) % 128) / 8, (i * 9 + r) % 8);
+        end
+      end
+      wait_host_empty();
+      wait_cycles(20);
+      for (int c = 0; c < 16; c++) begin
+        chan_force_low[c] = 0;
+      end
+      wait_quiet();
+    end
+
     // All 64 slots pinned
     for (int c = 0; c < 16; c++) begin
       chan_force_low[c] = 1;
@@ -1865,6 +1950,231 @@ module rcs_tb;
     wait_quiet();
   endtask
 
+  // Key tags used nowhere else in a run, each in its own bucket
+  function automatic logic [15:0] fresh_tag();
+    logic [15:0] tag;
+    tag         = {8'(fresh_count), 8'(fresh_count >> 8) ^ 8'hA5};
+    fresh_count = fresh_count + 1;
+    return tag;
+  endfunction
+
+  // Choice order inside each die, lane round robin, credits and drop counts
+  task automatic run_order();
+    int unsigned channel;
+    int unsigned helper;
+    int unsigned start;
+    int unsigned count_before;
+    int unsigned limits [2];
+    logic [15:0] tag_a [4];
+    logic [15:0] tag_b [4];
+    logic [15:0] tag_t;
+    bit          pattern_b [10];
+    bit          saturated;
+    int unsigned tries;
+    int unsigned lane_trials;
+    max_cycles = 120000;
+    lane_trials = 0;
+    set_tags(8);
+    chan_latency_min = 8;
+    chan_latency_max = 12;
+
+    // Strict age order with full windows and overflow in every die
+    cfg_write(REG_AGE_LIMIT, 0);
+    wait_quiet();
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c] = 1;
+    end
+    for (int k = 0; k < 10; k++) begin
+      for (int d = 0; d < 128; d++) begin
+        send_read((k * 128 + d) % 15, gen_tags[(k + d) % 8], d / 8, d % 8);
+      end
+    end
+    wait_host_empty();
+    wait_cycles(20);
+    for (int c = 0; c < 16; c++) begin
+      chan_force_low[c] = 0;
+    end
+    wait_quiet();
+
+    // Partition drop counters run into saturation during the choice checks
+    chan_bogus_permil = 1000;
+
+    // Oldest matching read from every window position, then aging
+    limits    = '{8, 2};
+    pattern_b = '{0, 1, 0, 1, 0, 1, 1, 1, 0, 0};
+    foreach (limits[n]) begin
+      cfg_write(REG_AGE_LIMIT, limits[n]);
+      for (int k = 0; k < 4; k++) begin
+        for (int d = 0; d < 8; d++) begin
+          wait_quiet();
+          for (int p = 0; p < 4; p++) begin
+            chan_force_low[p * 4 + k] = 1;
+          end
+
+          // Tag B on one lane of each partition
+          for (int p = 0; p < 4; p++) begin
+            helper   = p * 4 + (k + 1) % 4;
+            tag_b[p] = fresh_tag();
+            tag_a[p] = fresh_tag();
+            send_read(p, tag_b[p], helper, (d + 3) % 8);
+          end
+          wait_quiet();
+
+          // Die under test holds A and B reads, then its channel opens
+          for (int i = 0; i < 10; i++) begin
+            for (int p = 0; p < 4; p++) begin
+              send_read((i + 4 * p) % 15, pattern_b[i] ? tag_b[p] : tag_a[p], p * 4 + k, d);
+            end
+          end
+          wait_host_empty();
+          wait_cycles(20);
+          for (int p = 0; p < 4; p++) begin
+            die_exact[(p * 4 + k) * 8 + d] = 1;
+            chan_force_low[p * 4 + k]      = 0;
+          end
+          wait_quiet();
+          for (int p = 0; p < 4; p++) begin
+            die_exact[(p * 4 + k) * 8 + d] = 0;
+          end
+        end
+      end
+    end
+    $display("order: %0d choices checked against the rules, %0d skipped while a lane slot settled",
+             exact_checks, exact_skips);
+    if (exact_checks < 2000) begin
+      fail($sformatf("only %0d choices checked against the rules", exact_checks));
+    end
+
+    // Drop counters saturate at 0xFFFF
+    start = cycle;
+    saturated = 0;
+    while (!saturated) begin
+      saturated = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (drop_count[p] < 16'hFFFF) begin
+          saturated = 0;
+        end
+      end
+      tick();
+      if (cycle - start > 30000) begin
+        fail("drop counts not saturated");
+        finish_run();
+      end
+    end
+    wait_cycles(200);
+    chan_bogus_permil = 0;
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(REG_DROP_COUNT0 + 12'(p));
+    end
+    wait_quiet();
+    $display("order: %0d done events dropped", drop_total);
+
+    // Lane requests waiting together leave in round-robin order of channels
+    cfg_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        tries = 0;
+        do begin
+          wait_quiet();
+          tag_t = fresh_tag();
+          send_read(p, tag_t, p * 4, 0);
+          wait_quiet();
+          tries = tries + 1;
+        end while (last_desc_lane[p * 4] != l && tries < 4);
+        if (last_desc_lane[p * 4] != l) begin
+          fail($sformatf("partition %0d: four reads without a matching lane never used lane %0d", p, l));
+        end
+        // Reads wait in closed channels, so their match is settled at the choice
+        chan_force_low[p * 4 + 2] = 1;
+        send_read(p, tag_t, p * 4 + 2, 1);
+        wait_host_empty();
+        wait_cycles(20);
+        chan_force_low[p * 4 + 2] = 0;
+        wait_quiet();
+        lane_force_low[p * 2 + l] = 1;
+        chan_force_low[p * 4 + 1] = 1;
+        chan_force_low[p * 4 + 3] = 1;
+        wait_cycles(8);
+        lane_log.delete();
+        lane_log_on = 1;
+        count_before = issued;
+        send_read(p, tag_t, p * 4 + 1, 2);
+        send_read(p, tag_t, p * 4 + 3, 2);
+        wait_host_empty();
+        wait_cycles(20);
+        chan_force_low[p * 4 + 1] = 0;
+        chan_force_low[p * 4 + 3] = 0;
+        start = cycle;
+        while (issued - count_before < 2) begin
+          tick();
+          if (cycle - start > 200) begin
+            fail("lane round robin: reads not issued");
+            finish_run();
+          end
+        end
+        wait_cycles(20);
+        lane_force_low[p * 2 + l] = 0;
+        wait_quiet();
+        lane_log_on = 0;
+        if (last_desc_lane[p * 4 + 2] == l && last_desc_lane[p * 4 + 1] == l && last_desc_lane[p * 4 + 3] == l) begin
+          lane_trials = lane_trials + 1;
+          if (lane_log.size() != 2 || lane_log[0] != (p * 2 + l) * 4 + 3 || lane_log[1] != (p * 2 + l) * 4 + 1) begin
+            fail($sformatf("partition %0d lane %0d: after channel 2, waiting requests of channels 1 and 3 were sent as %p (lane*4+channel)",
+                           p, l, lane_log));
+          end
+        end
+      end
+    end
+
+    $display("order: lane round robin compared in %0d of 8 trials with all three reads on one lane", lane_trials);
+    if (lane_trials == 0) begin
+      fail("lane round robin never compared");
+    end
+
+    // Every die takes its 16 reads again after mixed traffic
+    set_tags(24);
+    chan_latency_min = 2;
+    chan_latency_max = 20;
+    gen_queue_max    = 14;
+    gen_on = 1;
+    wait_cycles(4000);
+    gen_on = 0;
+    wait_quiet();
+    for (int half = 0; half < 2; half++) begin
+      for (int c = 0; c < 8; c++) begin
+        chan_force_low[half * 8 + c] = 1;
+      end
+      count_before = accepted;
+      for (int k = 0; k < 16; k++) begin
+        for (int d = 0; d < 64; d++) begin
+          send_read((k * 64 + d) % 15, gen_tags[d % 24], half * 8 + d / 8, d % 8);
+        end
+      end
+      start = cycle;
+      while (host_queue.size() > 0 || host_holding) begin
+        tick();
+        if (cycle - start > 1500) begin
+          break;
+        end
+      end
+      if (accepted - count_before != 1024) begin
+        fail($sformatf("channels %0d to %0d: %0d of 16 reads per die accepted with chan_ready low",
+                       half * 8, half * 8 + 7, accepted - count_before));
+        for (int d = 0; d < 64; d++) begin
+          if (die_pending[half * 64 + d].size() < 16) begin
+            fail($sformatf("channel %0d die %0d took %0d reads, its region holds 16",
+                           half * 8 + d / 8, d % 8, die_pending[half * 64 + d].size()));
+          end
+        end
+      end
+      for (int c = 0; c < 8; c++) begin
+        chan_force_low[half * 8 + c] = 0;
+      end
+      wait_quiet();
+    end
+  endtask
+
   // Configuration registers
   task automatic run_config();
     logic [11:0] listed [11];
@@ -2082,6 +2392,13 @@ module rcs_tb;
       early_reuse_reported[q] = 0;
     end
     watch_accepts      = 0;
+    exact_checks       = 0;
+    exact_skips        = 0;
+    fresh_count        = 0;
+    lane_log_on        = 0;
+    for (int l = 0; l < 8; l++) begin
+      lane_change_cycle[l] = 0;
+    end
     window_accepts     = 0;
     window_completions = 0;
     window_cycles      = 0;
@@ -2108,6 +2425,7 @@ module rcs_tb;
       "aging":    run_aging();
       "config":   run_config();
       "bist":     run_bist();
+      "order":    run_order();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
