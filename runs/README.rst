@@ -21,6 +21,7 @@ Run    Level       Stage reached  WNS       TNS     Hold     Overflow  DRC    Ce
 r01    rcs_quad    placement      +106.4    0       -4.6     .         .      49,624      7,862 (synth)
 r02    rcs_quad    placement      +136.5    0       -4.9     .         .      40,350      6,696 (synth)
 r03    rcs_quad    GDS, sign-off  +84.7     0       +5.8     0         0      41,633      6,042 (cells)
+r04    rcs_top     placement      +33.4     0       -11.4    .         .      52,388      9,731 (synth)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -28,3 +29,4 @@ The records below give cause, fix and figures.
 * r01_quad_first_synthesis.rst (window depth 8, first cell count)
 * r02_quad_placed_w4.rst (window depth 4, placed partition)
 * r03_quad_routed.rst (clock tree, routing, GDS and the first sign-off run)
+* r04_top_placed.rst (first placed top level)
