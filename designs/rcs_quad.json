@@ -64,6 +64,7 @@
       "+test=aging",
       "+test=config",
       "+test=bist",
+      "+test=order",
       "+test=bist +fault_macro=u_quad2.g_bank[1]. +fault_addr=101 +fault_bit=43 +fault_value=0 +fault_expect=9"
     ],
     "timescale": "1ns/1ps"

@@ -7,7 +7,7 @@ source flow/common/asap7.tcl
 set top_build  $::env(TOP_BUILD)
 set quad_views $::env(QUAD_VIEWS)
 set flavours   $::env(TOP_VT)
-set quad_libs  [list SS $quad_views/rcs_quad_SS.lib FF $quad_views/rcs_quad_FF.lib]
+set quad_libs  [list SS $quad_views/rcs_quad_slow.lib FF $quad_views/rcs_quad_fast.lib]
 
 # Technology, cells, macros and the partition abstract, for a netlist
 proc top_read_views {corner} {

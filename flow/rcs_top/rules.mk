@@ -15,8 +15,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_RTL      := rtl/rcs_pkg.sv $(wildcard rtl/rcs_top*.sv) \
                 rtl/rcs_sram256_wrapper.sv rtl/rcs_reset_sync.sv \
                 rtl/rcs_clock_mux.sv rtl/rcs_quad.sv
-TOP_VIEWS    := $(QUAD_VIEWS)/rcs_quad.lef $(QUAD_VIEWS)/rcs_quad_SS.lib \
-                $(QUAD_VIEWS)/rcs_quad_FF.lib
+TOP_VIEWS    := $(QUAD_VIEWS)/rcs_quad.lef $(QUAD_VIEWS)/rcs_quad_slow.lib \
+                $(QUAD_VIEWS)/rcs_quad_fast.lib
 TOP_COMMON   := flow/common/asap7.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/rcs_top.sdc
 
 # Own stages run in openroad from the repository root
@@ -82,8 +82,8 @@ $(eval $(call top_stage,repair,4_place,$(TOP_BUILD)/4_2_chains.odb))
 
 top-timing: $(TOP_BUILD)/summary.txt
 
-$(TOP_BUILD)/summary.txt: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON) flow/common/paths.tcl
-	rm -f $(TOP_BUILD)/timing_*
+$(TOP_BUILD)/summary.txt: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON)
+	rm -f $(TOP_BUILD)/timing_func_* $(TOP_BUILD)/timing_bist_* $(TOP_BUILD)/timing_shift_*
 	for mode in func bist shift; do \
 	  for corner in SS FF; do \
 	    SIGNOFF_MODE=$$mode TOP_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/timing.tcl \
@@ -98,9 +98,9 @@ $(TOP_BUILD)/summary.txt: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/timing.tcl $(TOP_
 
 top-image: $(TOP_BUILD)/rcs_top.png
 
-$(TOP_BUILD)/rcs_top.png: $(TOP_BUILD)/4_place.odb flow/common/image.tcl
+$(TOP_BUILD)/rcs_top.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/image.tcl
 	IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -threads $(TOP_THREADS) -gui flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 top-early: $(TOP_BUILD)/4_place.odb
 	signoff run signoff/rcs_top.toml --early $(TOP_BUILD)/4_place.odb
