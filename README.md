@@ -18,7 +18,7 @@ with all 25 macros and placed at 1,111 ps. The partition is routed to GDS,
 and its first `signoff run` (run r03) passed slack, routing, DRC and LVS
 but failed on a stale netlist and a configuration gap since fixed. The top
 is placed, not routed. Every known miss is listed in `signoff/pending`.
-The figures below come from commit be0a1a3 and the runs named.
+The figures below come from commit 3fe863c and the runs named.
 
 ## Targets and measured results
 
@@ -35,7 +35,7 @@ The figures below come from commit be0a1a3 and the runs named.
 | Partition IR drop | at most 1.0% | 0.744% (stale netlist) | run r03 |
 | Partition cells | about 24,000 | 40,350 at W = 4 | run r02 |
 | Top cells | about 16,000 | 52,388 | run r04 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (top) | bench, `make check-rtl-top` |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 17 of 20; partition at both bars | `make check-rtl` |
 
 ## Tools
 
