@@ -9,7 +9,7 @@ r01 First partition synthesis (W = 8)
 1 Run
 =====
 
-The partition RTL at commit 0d3264c's parent state, with ``WINDOW_DEPTH`` = 8,
+The first partition RTL, with ``WINDOW_DEPTH`` = 8,
 was synthesized by ORFS at the slow corner (``CORNER=WC``, ``ASAP7_USE_VT``
 LVT RVT SLVT, empty adder map, hierarchical) and taken through the own
 floorplan, power grid, scan and placement stages.
