@@ -54,6 +54,16 @@ the slot map's pin counters (9 to 10 logic levels) and from the slot map's
 resolve stage into the host skid register (13 levels). Hold at FF (TNS -692
 ps) is left for repair after the clock tree.
 
+A second placement of the same RTL, with the routed partition's one-corner
+views, gave -0.21 ps of setup slack at SS in func and bist (TNS -0.21 ps)
+and -11.18 ps of hold at FF (TNS -505 ps). All of its 40 worst setup
+endpoints lie on one path family, from the slot map's resolve stage
+through the intake accept into about 130 enables of the host skid register
+(13 logic levels and 8 buffers). Registering the stall splits it. The FF
+hold misses are on the reorder wrappers' registers into their macros
+(review finding R10). The early sign-off run on that database passed lock,
+taps, exceptions, constrained and sdc in all three modes.
+
 ORFS synthesis gave 52,388 cells for the top alone, with 7,890 flops, and the
 placed top holds 62,095 instances at 72% of its core area with macros and
 partitions. The sign-off size bar of the top is 1.5 times the locked 32,000

@@ -24,7 +24,7 @@ The figures below come from commit 3fe863c and the runs named.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +84.7 ps setup, +5.8 ps hold (extracted); top +33.4 ps setup at placement | runs r03, r04 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +84.7 ps setup, +5.8 ps hold (extracted); top +33.4 ps setup at placement, -0.21 ps in a second placement with the routed partition's views | runs r03, r04 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 | bench run test=phases |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
