@@ -4,7 +4,9 @@
 
 source flow/rcs_top/load.tcl
 
-top_read_db 4_place SS
+# Both corners, since the early clocks are matched at each
+read_db $top_build/4_place.odb
+asap7_read_liberty {SS FF} $flavours {fakeram7_256x32} $quad_libs
 top_read_sdc all
 asap7_dont_use
 asap7_wire_rc
@@ -183,45 +185,63 @@ proc read_latency {file} {
   return $value
 }
 
-# Clock arrival at a pin, midway between early and late, in ps
+# Clock arrival at a pin, midway between early and late, in ps, for each
+# corner as a dict
 proc arrival_of_pin {pin} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times core_clk]} {
+  if {![dict exists $times core_clk SS] || ![dict exists $times core_clk FF]} {
     error "cts: no core_clk arrival at [get_full_name $pin]"
   }
-  return [sta::time_sta_ui [lindex [dict get $times core_clk] 1]]
+  return [dict map {corner time} [dict get $times core_clk] {sta::time_sta_ui $time}]
 }
 
 proc clock_arrival_at {pin_name} {
   return [arrival_of_pin [get_pins $pin_name]]
 }
 
-set quad_latency [read_latency $quad_views/rcs_quad_slow.latency]
-set top_latency  [mean_clock_arrival core_clk]
-puts [format "cts: top registers at %.1f ps, partition registers %.1f ps after their pin" \
-  $top_latency $quad_latency]
+set quad_latency [dict create \
+  SS [read_latency $quad_views/rcs_quad_slow.latency] \
+  FF [read_latency $quad_views/rcs_quad_fast.latency]]
 
-set targets {}
-dict for {name pin} $ram_clocks {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [nearest_leaf $pin_x $pin_y] leaf distance
-  dict set targets $name [expr {[clock_arrival_at "[$leaf getName]/Y"] - $ram_lead_ps}]
-}
-
-dict for {name pin} $quad_clocks {
-  set arrivals {}
-  foreach clock [dict get $quad_neighbours $name] {
-    if {[catch {arrival_of_pin $clock} arrival]} continue
-    lappend arrivals $arrival
+# Targets for each corner. The partition clock pins come out of wire-bound
+# feeds, which gain less than the tree at the fast corner, so a feed is
+# judged at both corners.
+proc early_targets {} {
+  global ram_clocks quad_clocks quad_neighbours quad_latency ram_lead_ps
+  set targets {}
+  foreach corner {SS FF} {
+    puts [format "cts: %s top registers at %.1f ps, partition registers %.1f ps after their pin" \
+      $corner [mean_clock_arrival core_clk $corner] [dict get $quad_latency $corner]]
   }
-  if {![llength $arrivals]} {
-    error "cts: no top register on a port path of $name"
+  dict for {name pin} $ram_clocks {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [nearest_leaf $pin_x $pin_y] leaf distance
+    set leaf_arrival [clock_arrival_at "[$leaf getName]/Y"]
+    dict set targets $name [dict map {corner time} $leaf_arrival {expr {$time - $ram_lead_ps}}]
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "cts: %s has %d top registers on its port paths, at %.1f ps on average" \
-    $name [llength $arrivals] $mean]
-  dict set targets $name [expr {$mean - $quad_latency}]
+  dict for {name pin} $quad_clocks {
+    set sums {SS 0.0 FF 0.0}
+    set count 0
+    foreach clock [dict get $quad_neighbours $name] {
+      if {[catch {arrival_of_pin $clock} arrival]} continue
+      foreach corner {SS FF} {
+        dict set sums $corner [expr {[dict get $sums $corner] + [dict get $arrival $corner]}]
+      }
+      incr count
+    }
+    if {!$count} {
+      error "cts: no top register on a port path of $name"
+    }
+    set target {}
+    foreach corner {SS FF} {
+      dict set target $corner [expr {[dict get $sums $corner] / $count - [dict get $quad_latency $corner]}]
+    }
+    puts [format "cts: %s has %d top registers on its port paths, targets %.1f ps at SS and %.1f ps at FF" \
+      $name $count [dict get $target SS] [dict get $target FF]]
+    dict set targets $name $target
+  }
+  return $targets
 }
 
 # Tree nets that can feed a driver, with the arrival at their driver's
@@ -313,11 +333,40 @@ proc remove_chain {chain} {
   }
 }
 
+# A feed's error is its worst over the corners, counted from a point a few
+# ps ahead of the target: a partition or SRAM clocked late loses hold at
+# its inputs, which the fast corner has little of.
 set chain_step_um 60.0
-set stage_ps      30.0
-set trials        4
-dict for {name driver} $drivers {
-  set target [dict get $targets $name]
+set stage_ps      {SS 32.0 FF 26.0}
+set trials        8
+set lead_ps       6.0
+
+proc feed_error {name target} {
+  global lead_ps
+  set arrival [clock_arrival_at "$name/clk"]
+  set worst 0.0
+  set errors {}
+  foreach corner {SS FF} {
+    set error [expr {[dict get $arrival $corner] - [dict get $target $corner]}]
+    lappend errors $error
+    set worst [expr {max($worst, abs($error + $lead_ps))}]
+  }
+  return [list $worst {*}$errors]
+}
+
+proc choose_feed {name driver target} {
+  global feeds chain_step_um stage_ps trials
+  set input [$driver findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    set old [$input getNet]
+    set chain {}
+    while {[string match *_feed_*_net [$old getName]]} {
+      set buffer [[$old getFirstOutput] getInst]
+      lappend chain $buffer
+      set old [[$buffer findITerm A] getNet]
+    }
+    remove_chain $chain
+  }
   lassign [$driver getLocation] in_x in_y
   set ranked {}
   foreach feed $feeds {
@@ -325,29 +374,45 @@ dict for {name driver} $drivers {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set distance [ord::dbu_to_microns [expr {abs($x - $in_x) + abs($y - $in_y)}]]
     set count [expr {max(1, int(ceil($distance / $chain_step_um)))}]
-    set guess [expr {$arrival + ($count + 1) * $stage_ps}]
-    lappend ranked [list [expr {abs($guess - $target)}] [$net getName] $net $count]
+    foreach extra {0 1} {
+      set miss 0.0
+      foreach corner {SS FF} {
+        set guess [expr {[dict get $arrival $corner] + ($count + $extra + 1) * [dict get $stage_ps $corner]}]
+        set miss  [expr {max($miss, abs($guess - [dict get $target $corner]))}]
+      }
+      lappend ranked [list $miss [$net getName] $net [expr {$count + $extra}]]
+    }
   }
   set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
 
   set best       {}
-  set best_error inf
+  set best_error {inf 0 0}
   foreach entry [lrange $ranked 0 [expr {$trials - 1}]] {
     lassign $entry guess net_name net count
     set chain [chain_to $net $driver $count]
     estimate_parasitics -placement
-    set error [expr {[clock_arrival_at "$name/clk"] - $target}]
+    set error [feed_error $name $target]
     remove_chain $chain
-    if {abs($error) < abs($best_error)} {
+    if {[lindex $error 0] < [lindex $best_error 0]} {
       set best_error $error
       set best [list $net $count]
     }
-    if {abs($error) <= 5.0} break
+    if {[lindex $error 0] <= 3.0} break
   }
   lassign $best net count
   chain_to $net $driver $count
-  puts [format "cts: %s clock driver fed by %d buffers from %s, target %.1f ps, %+.1f ps from it" \
-    $name $count [$net getName] $target $best_error]
+  puts [format "cts: %s clock driver fed by %d buffers from %s, %+.1f ps from target at SS, %+.1f ps at FF" \
+    $name $count [$net getName] [lindex $best_error 1] [lindex $best_error 2]]
+}
+
+# The second round sees every other feed in place, and the tree's arrivals
+# with their loads
+foreach round {1 2} {
+  set targets [early_targets]
+  dict for {name driver} $drivers {
+    choose_feed $name $driver [dict get $targets $name]
+  }
+  detailed_placement
 }
 
 # ============================================================================
@@ -359,8 +424,10 @@ check_placement -verbose
 
 estimate_parasitics -placement
 dict for {name driver} $drivers {
-  puts [format "cts: %s clock pin at %.1f ps, target %.1f ps" $name \
-    [clock_arrival_at "$name/clk"] [dict get $targets $name]]
+  set arrival [clock_arrival_at "$name/clk"]
+  set target  [dict get $targets $name]
+  puts [format "cts: %s clock pin at %.1f ps and %.1f ps, targets %.1f ps and %.1f ps (SS, FF)" $name \
+    [dict get $arrival SS] [dict get $arrival FF] [dict get $target SS] [dict get $target FF]]
 }
 report_clock_skew
 report_clock_latency

@@ -16,6 +16,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # finds only once the tree is marked as built
 set ::clock_tree_built 1
 top_read_sdc all
+
+# Shift paths get hold repair too, so the scan enable is left free here
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -12,6 +12,9 @@ asap7_wire_rc
 set ::clock_tree_built 1
 top_read_sdc all
 
+# Shift paths get hold repair too, so the scan enable is left free here
+unset_case_analysis [get_ports scan_en]
+
 # ============================================================================
 # Route
 # ============================================================================

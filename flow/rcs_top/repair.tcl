@@ -14,8 +14,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Repair and legalization
 # ============================================================================
 
+# repair_design leaves a constant net alone, so the scan enable tree is built
+# with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

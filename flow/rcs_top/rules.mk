@@ -16,7 +16,8 @@ TOP_RTL      := rtl/rcs_pkg.sv $(wildcard rtl/rcs_top*.sv) \
                 rtl/rcs_sram256_wrapper.sv rtl/rcs_reset_sync.sv \
                 rtl/rcs_clock_mux.sv rtl/rcs_quad.sv
 TOP_VIEWS    := $(QUAD_VIEWS)/rcs_quad.lef $(QUAD_VIEWS)/rcs_quad_slow.lib \
-                $(QUAD_VIEWS)/rcs_quad_fast.lib $(QUAD_VIEWS)/rcs_quad_slow.latency
+                $(QUAD_VIEWS)/rcs_quad_fast.lib $(QUAD_VIEWS)/rcs_quad_slow.latency \
+                $(QUAD_VIEWS)/rcs_quad_fast.latency
 TOP_COMMON   := flow/common/asap7.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/rcs_top.sdc
 
 # Own stages run in openroad from the repository root
@@ -77,7 +78,7 @@ $(TOP_BUILD)/views.stamp: $(TOP_VIEWS) top-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call top_stage,floorplan,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_BUILD)/views.stamp flow/common/scan.tcl))
-$(eval $(call top_stage,pdn,3_pdn,$(TOP_BUILD)/2_floorplan.odb))
+$(eval $(call top_stage,pdn,3_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/grid.tcl))
 $(eval $(call top_stage,global_place,4_1_global,$(TOP_BUILD)/3_pdn.odb))
 $(eval $(call top_stage,chains,4_2_chains,$(TOP_BUILD)/4_1_global.odb flow/common/scan.tcl rtl/rcs_pkg.sv))
 $(eval $(call top_stage,repair,4_place,$(TOP_BUILD)/4_2_chains.odb))
