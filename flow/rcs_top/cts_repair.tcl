@@ -5,7 +5,7 @@
 source flow/rcs_top/load.tcl
 source flow/rcs_top/fences.tcl
 
-read_db $top_build/5_1_cts.odb
+read_db $top_build/5_1_early.odb
 asap7_read_liberty {SS FF} $flavours {fakeram7_256x32} $quad_libs
 asap7_dont_use
 asap7_wire_rc

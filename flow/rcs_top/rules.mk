@@ -26,7 +26,7 @@ TOP_OPENROAD  = $(TOP_OPENROAD_ENV) openroad -exit -no_init -threads $(TOP_THREA
 TOP_ROUTE_THREADS ?= 8
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-cts-repair top-global-route \
-        top-route top-eco top-final top-timing top-image top-early top-all top-clean
+        top-early-clocks top-route top-eco top-final top-timing top-image top-early top-all top-clean
 
 top-all: top-timing top-image
 
@@ -85,6 +85,7 @@ $(eval $(call top_stage,repair,4_place,$(TOP_BUILD)/4_2_chains.odb))
 
 # Clock tree to final database. Global route stops on any overflow.
 top-cts:          $(TOP_BUILD)/5_1_cts.odb
+top-early-clocks: $(TOP_BUILD)/5_1_early.odb
 top-cts-repair:   $(TOP_BUILD)/5_2_cts_repair.odb
 top-global-route: $(TOP_BUILD)/5_3_global_route.odb
 top-route:        $(TOP_BUILD)/5_4_route.odb
@@ -92,7 +93,8 @@ top-eco:          $(TOP_BUILD)/5_5_eco.odb
 top-final:        $(TOP_BUILD)/6_final.gds
 
 $(eval $(call top_stage,cts,5_1_cts,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/views.stamp,$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stage,cts_repair,5_2_cts_repair,$(TOP_BUILD)/5_1_cts.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,early,5_1_early,$(TOP_BUILD)/5_1_cts.odb $(TOP_BUILD)/views.stamp,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,cts_repair,5_2_cts_repair,$(TOP_BUILD)/5_1_early.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,global_route,5_3_global_route,$(TOP_BUILD)/5_2_cts_repair.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,detail_route,5_4_route,$(TOP_BUILD)/5_3_global_route.odb,$(TOP_ROUTE_THREADS)))
 # The ECO stage on the routed database is not yet part of the chain: its
