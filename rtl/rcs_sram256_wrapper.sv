@@ -7,9 +7,9 @@ module rcs_sram256_wrapper (
   input  logic        rst_n,
   input  logic        ce,
   input  logic        we,
-  input  logic [7:0]  addr,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data,
+  input  logic [7:0]  addr_n,
+  input  logic [31:0] write_data_n,
+  output logic [31:0] read_data_n,
   input  logic        bist_mode,
   input  logic        bist_clear,
   input  logic        bist_op_valid,
@@ -20,11 +20,14 @@ module rcs_sram256_wrapper (
   output logic        bist_fail
 );
 
-  // Functional input registers
+  // Address and write data in, and read data out, are inverted at the
+  // ports. The kit flop has only QN, so each register then drives the other
+  // side without an inverter.
   logic        ce_q;
   logic        we_q;
-  logic [7:0]  addr_q;
-  logic [31:0] write_data_q;
+  logic [7:0]  addr_n_q;
+  logic [31:0] write_data_n_q;
+  logic [31:0] read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,9 +35,9 @@ module rcs_sram256_wrapper (
     end else begin
       ce_q <= ce;
     end
-    we_q         <= we;
-    addr_q       <= addr;
-    write_data_q <= write_data;
+    we_q           <= we;
+    addr_n_q       <= addr_n;
+    write_data_n_q <= write_data_n;
   end
 
   // BIST operation registers, last stage of the broadcast
@@ -70,8 +73,8 @@ module rcs_sram256_wrapper (
   assign bist_word      = {16{bist_alt_q, 1'b0}} ^ {32{bist_data_q}};
   assign mem_ce         = bist_mode ? bist_valid_q : ce_q;
   assign mem_we         = bist_mode ? bist_write_q : we_q;
-  assign mem_addr       = bist_mode ? bist_addr_q  : addr_q;
-  assign mem_write_data = bist_mode ? bist_word    : write_data_q;
+  assign mem_addr       = bist_mode ? bist_addr_q  : ~addr_n_q;
+  assign mem_write_data = bist_mode ? bist_word    : ~write_data_n_q;
 
   fakeram7_256x32 u_macro (
     .rd_out  (mem_read_data),
@@ -86,6 +89,8 @@ module rcs_sram256_wrapper (
   always_ff @(posedge clk) begin
     read_data <= mem_read_data;
   end
+
+  assign read_data_n = ~read_data;
 
   // Expected word, aligned with the read data register
   logic expect1_valid_q;

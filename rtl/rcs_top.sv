@@ -186,20 +186,20 @@ module rcs_top
   logic [7:0]      bank_busy;
   logic [7:0]      bank_write;
   logic [63:0]     bank_addr;
-  logic [255:0]    bank_data;
+  logic [255:0]    bank_data_n;
 
   rcs_top_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (top_rst_n),
-    .cpl_valid  (cpl_valid),
-    .cpl_ready  (cpl_ready),
-    .cpl_data   (cpl_data),
-    .bank_busy  (bank_busy),
-    .bank_write (bank_write),
-    .bank_addr  (bank_addr),
-    .bank_data  (bank_data),
-    .dec_valid  (dec_valid),
-    .dec_slot   (dec_slot)
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_data    (cpl_data),
+    .bank_busy   (bank_busy),
+    .bank_write  (bank_write),
+    .bank_addr   (bank_addr),
+    .bank_data_n (bank_data_n),
+    .dec_valid   (dec_valid),
+    .dec_slot    (dec_slot)
   );
 
   logic        drain_valid;
@@ -211,7 +211,7 @@ module rcs_top
     .rst_n         (top_rst_n),
     .bank_write    (bank_write),
     .bank_addr     (bank_addr),
-    .bank_data     (bank_data),
+    .bank_data_n   (bank_data_n),
     .bank_busy     (bank_busy),
     .drain_valid   (drain_valid),
     .drain_data    (drain_data),

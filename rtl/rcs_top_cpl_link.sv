@@ -32,6 +32,7 @@ module rcs_top_cpl_link
   logic        output_free;
   logic        output_is_cfg;
   logic        cfg_sent;
+  logic [63:0] host_cpl_data_n;
 
   assign output_free   = ~host_cpl_valid | host_cpl_ready;
   assign output_is_cfg = host_cpl_data[63:62] == CPL_CFG;
@@ -60,20 +61,23 @@ module rcs_top_cpl_link
     end
   end
 
-  // Responses go ahead of read completions
+  // Responses go ahead of read completions. The word is held inverted, so
+  // the kit flop's QN drives the pin without an inverter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_cpl_valid <= 1'b0;
-      host_cpl_data  <= 64'd0;
+      host_cpl_valid  <= 1'b0;
+      host_cpl_data_n <= '1;
     end else if (output_free) begin
       host_cpl_valid <= response_valid_q | drain_valid;
       if (response_valid_q) begin
-        host_cpl_data <= {CPL_CFG, 18'd0, response_addr_q, response_data_q};
+        host_cpl_data_n <= ~{CPL_CFG, 18'd0, response_addr_q, response_data_q};
       end else if (drain_valid) begin
-        host_cpl_data <= {CPL_READ, drain_data[42:32], 19'd0, drain_data[31:0]};
+        host_cpl_data_n <= ~{CPL_READ, drain_data[42:32], 19'd0, drain_data[31:0]};
       end
     end
   end
+
+  assign host_cpl_data = ~host_cpl_data_n;
 
   // Read completion transferred, its queue entry is free
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ module rcs_top_crossbar
   input  logic [7:0]     bank_busy,
   output logic [7:0]     bank_write,
   output logic [63:0]    bank_addr,
-  output logic [255:0]   bank_data,
+  output logic [255:0]   bank_data_n,
 
   output logic [3:0]     dec_valid,
   output logic [23:0]    dec_slot
@@ -77,14 +77,14 @@ module rcs_top_crossbar
       end
     end
 
-    // Winner's write
+    // Winner's write, data inverted for the wrapper's QN-only register
     always_comb begin
-      bank_addr[8*b +: 8]   = 8'd0;
-      bank_data[32*b +: 32] = 32'd0;
+      bank_addr[8*b +: 8]     = 8'd0;
+      bank_data_n[32*b +: 32] = '1;
       for (int p = 0; p < 4; p++) begin
         if (grant[b][p]) begin
-          bank_addr[8*b +: 8]   = {source_data[p][48:45], source_data[p][44:41]};
-          bank_data[32*b +: 32] = source_data[p][31:0];
+          bank_addr[8*b +: 8]     = {source_data[p][48:45], source_data[p][44:41]};
+          bank_data_n[32*b +: 32] = ~source_data[p][31:0];
         end
       end
     end

@@ -10,7 +10,7 @@ module rcs_top_reorder
 
   input  logic [7:0]   bank_write,
   input  logic [63:0]  bank_addr,
-  input  logic [255:0] bank_data,
+  input  logic [255:0] bank_data_n,
 
   output logic [7:0]   bank_busy,
 
@@ -35,8 +35,9 @@ module rcs_top_reorder
   // ==========================================================================
 
   // A flag toggles when its entry is written, once per pass of the queue's
-  // head, so it needs no clear. An entry is done while its flag differs from
-  // the pass bit that the head gives its position.
+  // head, so it needs no clear. Flags are stored inverted and reset high,
+  // so the lookup takes the kit flop's QN without an inverter. An entry is
+  // done while its flag equals the pass bit that the head gives its position.
   logic [QUEUES-1:0][127:0] flag_q;
   logic [7:0]               set_valid_q;
   logic [7:0][7:0]          set_addr_q;
@@ -65,7 +66,7 @@ module rcs_top_reorder
     for (genvar s = 0; s < 128; s++) begin : g_flag_entry
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          flag_q[q][s] <= 1'b0;
+          flag_q[q][s] <= 1'b1;
         end else begin
           flag_q[q][s] <= flag_q[q][s] ^ (set_queue[s % 8][q] & set_row[s % 8][s / 8]);
         end
@@ -108,9 +109,9 @@ module rcs_top_reorder
         head_done_q[q] <= 1'b0;
         next_done_q[q] <= 1'b0;
       end else begin
-        head_done_q[q] <= row_flags[column] ^ pass;
-        next_done_q[q] <= (column == 3'd7) ? row_next_first ^ pass_next_row
-                                           : row_flags[column + 3'd1] ^ pass;
+        head_done_q[q] <= row_flags[column] ~^ pass;
+        next_done_q[q] <= (column == 3'd7) ? row_next_first ~^ pass_next_row
+                                           : row_flags[column + 3'd1] ~^ pass;
       end
     end
 
@@ -191,7 +192,7 @@ module rcs_top_reorder
   // Reorder banks
   // ==========================================================================
 
-  logic [7:0][31:0] read_data;
+  logic [7:0][31:0] read_data_n;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
 
@@ -200,9 +201,9 @@ module rcs_top_reorder
       .rst_n         (rst_n),
       .ce            (bank_write[b] | bank_busy[b]),
       .we            (bank_write[b]),
-      .addr          (bank_busy[b] ? {request_queue, request_seq[6:3]} : bank_addr[8*b +: 8]),
-      .write_data    (bank_data[32*b +: 32]),
-      .read_data     (read_data[b]),
+      .addr_n        (~(bank_busy[b] ? {request_queue, request_seq[6:3]} : bank_addr[8*b +: 8])),
+      .write_data_n  (bank_data_n[32*b +: 32]),
+      .read_data_n   (read_data_n[b]),
       .bist_mode     (bist_mode),
       .bist_clear    (bist_clear),
       .bist_op_valid (bist_op_valid),
@@ -214,13 +215,16 @@ module rcs_top_reorder
     );
   end
 
-  // Read tracking, wrapper input, macro, read data register
+  // Read tracking, wrapper input, macro, read data register. The first and
+  // third tag stages are held inverted, so each stage copies the QN of the
+  // one before it without an inverter.
   logic        read1_valid_q;
-  logic [10:0] read1_tag_q;
+  logic [10:0] read1_tag_n;
   logic        read2_valid_q;
   logic        read3_valid_q;
   logic [10:0] read2_tag_q;
-  logic [10:0] read3_tag_q;
+  logic [10:0] read3_tag_n;
+  logic [10:0] read3_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,10 +236,12 @@ module rcs_top_reorder
       read2_valid_q <= read1_valid_q;
       read3_valid_q <= read2_valid_q;
     end
-    read1_tag_q   <= {request_queue, request_seq};
-    read2_tag_q   <= read1_tag_q;
-    read3_tag_q   <= read2_tag_q;
+    read1_tag_n   <= ~{request_queue, request_seq};
+    read2_tag_q   <= ~read1_tag_n;
+    read3_tag_n   <= ~read2_tag_q;
   end
+
+  assign read3_tag = ~read3_tag_n;
 
   // ==========================================================================
   // Output queue with credits from drain select
@@ -269,7 +275,7 @@ module rcs_top_reorder
 
   always_ff @(posedge clk) begin
     if (read3_valid_q) begin
-      out_q[out_write_q] <= {read3_tag_q, read_data[read3_tag_q[2:0]]};
+      out_q[out_write_q] <= {read3_tag, ~read_data_n[read3_tag[2:0]]};
     end
   end
 

@@ -62,12 +62,14 @@ module rcs_top_slot_map
   // Slot table and bucket qualifiers
   logic [SLOTS-1:0][15:0] slot_tag_q;
   logic [SLOTS-1:0]       slot_valid_q;
-  logic [255:0]           bucket_written_q;
+  logic [255:0]           bucket_empty_q;
 
   // Resolve stage outputs used by earlier stages
   logic        resolve_valid_q;
-  read_t       resolve_read_q;
-  logic [7:0]  resolve_hash_q;
+  read_t       resolve_read_n;
+  logic [7:0]  resolve_hash_n;
+  read_t       resolve_read;
+  logic [7:0]  resolve_hash;
   logic [27:0] resolve_bucket_q;
   logic [3:0]  resolve_eq_q;
   logic [3:0]  resolve_live_q;
@@ -90,18 +92,23 @@ module rcs_top_slot_map
   logic        address_written_q;
 
   logic        array_valid_q;
-  read_t       array_read_q;
-  logic [7:0]  array_hash_q;
-  logic        array_written_q;
+  read_t       array_read_n;
+  logic [7:0]  array_hash_n;
+  logic        array_written_n;
   logic        array_bypass_q;
   logic [27:0] array_word_q;
 
   logic        address_hit_write;
   logic        array_hit_write;
 
+  // The array and resolve stages hold their fields inverted. The kit flop
+  // has only QN, so a stage that copies the one before it needs no inverter.
+  assign resolve_read = ~resolve_read_n;
+  assign resolve_hash = ~resolve_hash_n;
+
   // A bucket write launched now is missed by the reads already in flight
-  assign address_hit_write = resolve_alloc & (resolve_hash_q == address_hash_q);
-  assign array_hit_write   = resolve_alloc & (resolve_hash_q == array_hash_q);
+  assign address_hit_write = resolve_alloc & (resolve_hash == address_hash_q);
+  assign array_hit_write   = resolve_alloc & (resolve_hash == ~array_hash_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,11 +121,11 @@ module rcs_top_slot_map
 
     address_read_q    <= read_in;
     address_hash_q    <= read_hash;
-    address_written_q <= bucket_written_q[read_hash];
+    address_written_q <= ~bucket_empty_q[read_hash];
 
-    array_read_q      <= address_read_q;
-    array_hash_q      <= address_hash_q;
-    array_written_q   <= address_written_q;
+    array_read_n      <= ~address_read_q;
+    array_hash_n      <= ~address_hash_q;
+    array_written_n   <= ~address_written_q;
     array_bypass_q    <= address_hit_write;
     array_word_q      <= resolve_word;
   end
@@ -135,7 +142,7 @@ module rcs_top_slot_map
   logic [27:0] compare_word_q;
   // Macro bits 31:28 are not used by the bucket word
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] bucket_read;
+  logic [31:0] bucket_read_n;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
@@ -144,9 +151,9 @@ module rcs_top_slot_map
     end else begin
       compare_valid_q <= array_valid_q;
     end
-    compare_read_q    <= array_read_q;
-    compare_hash_q    <= array_hash_q;
-    compare_written_q <= array_written_q;
+    compare_read_q    <= ~array_read_n;
+    compare_hash_q    <= ~array_hash_n;
+    compare_written_q <= ~array_written_n;
     compare_bypass_q  <= array_bypass_q | array_hit_write;
     compare_word_q    <= array_hit_write ? resolve_word : array_word_q;
   end
@@ -161,10 +168,10 @@ module rcs_top_slot_map
 
   // Buckets never written since reset read as empty
   assign compare_bucket = compare_bypass_q  ? compare_word_q :
-                          compare_written_q ? bucket_read[27:0] : 28'd0;
+                          compare_written_q ? ~bucket_read_n[27:0] : 28'd0;
 
   // Allocation in the resolve stage this cycle
-  assign same_bucket    = resolve_alloc & (resolve_hash_q == compare_hash_q);
+  assign same_bucket    = resolve_alloc & (resolve_hash == compare_hash_q);
   assign patched_bucket = same_bucket ? resolve_word : compare_bucket;
 
   // Every slot tag is compared once, and each way selects its slot's result
@@ -189,7 +196,7 @@ module rcs_top_slot_map
     // A way naming the slot being allocated now sees its new tag
     assign patched_slot    = patched_bucket[7*w +: 6];
     assign moved           = resolve_alloc & (patched_slot == candidate_q);
-    assign patched_eq[w]   = moved ? (resolve_read_q.key_tag == compare_read_q.key_tag)
+    assign patched_eq[w]   = moved ? (resolve_read.key_tag == compare_read_q.key_tag)
                                    : compare_eq[w];
     assign patched_live[w] = moved ? (patched_bucket[7*w+6] & same_bucket)
                                    : compare_live[w];
@@ -205,8 +212,8 @@ module rcs_top_slot_map
     end else begin
       resolve_valid_q <= compare_valid_q;
     end
-    resolve_read_q   <= compare_read_q;
-    resolve_hash_q   <= compare_hash_q;
+    resolve_read_n   <= ~compare_read_q;
+    resolve_hash_n   <= ~compare_hash_q;
     resolve_bucket_q <= patched_bucket;
     resolve_eq_q     <= patched_eq;
     resolve_live_q   <= patched_live;
@@ -238,11 +245,11 @@ module rcs_top_slot_map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q      <= '0;
-      bucket_written_q  <= '0;
+      bucket_empty_q    <= '1;
       replace_pointer_q <= 2'd0;
     end else if (resolve_alloc) begin
       slot_valid_q[candidate_q]        <= 1'b1;
-      bucket_written_q[resolve_hash_q] <= 1'b1;
+      bucket_empty_q[resolve_hash]     <= 1'b0;
       if (&resolve_live_q) begin
         replace_pointer_q <= replace_pointer_q + 2'd1;
       end
@@ -251,7 +258,7 @@ module rcs_top_slot_map
 
   always_ff @(posedge clk) begin
     if (resolve_alloc) begin
-      slot_tag_q[candidate_q] <= resolve_read_q.key_tag;
+      slot_tag_q[candidate_q] <= resolve_read.key_tag;
     end
   end
 
@@ -264,9 +271,9 @@ module rcs_top_slot_map
     .rst_n         (rst_n),
     .ce            (resolve_alloc | read_valid),
     .we            (resolve_alloc),
-    .addr          (resolve_alloc ? resolve_hash_q : read_hash),
-    .write_data    ({4'd0, resolve_word}),
-    .read_data     (bucket_read),
+    .addr_n        (~(resolve_alloc ? resolve_hash : read_hash)),
+    .write_data_n  (~{4'd0, resolve_word}),
+    .read_data_n   (bucket_read_n),
     .bist_mode     (bist_mode),
     .bist_clear    (bist_clear),
     .bist_op_valid (bist_op_valid),
@@ -281,31 +288,42 @@ module rcs_top_slot_map
   // Dispatch port registers
   // ==========================================================================
 
-  logic dispatch_valid_q;
+  // Entry, channel, die and retire slot are held inverted, so the kit
+  // flop's QN drives each partition port without an inverter.
+  logic        dispatch_valid_q;
+  logic [1:0]  disp_chan_n;
+  logic [2:0]  disp_die_n;
+  logic [63:0] disp_entry_n;
+  logic [5:0]  retire_slot_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dispatch_valid_q <= 1'b0;
       disp_valid       <= 4'd0;
-      disp_chan        <= 2'd0;
-      disp_die         <= 3'd0;
-      disp_entry       <= 64'd0;
+      disp_chan_n      <= '1;
+      disp_die_n       <= '1;
+      disp_entry_n     <= '1;
       retire_valid     <= 1'b0;
-      retire_slot      <= 6'd0;
+      retire_slot_n    <= '1;
     end else begin
       dispatch_valid_q <= resolve_valid_q;
       for (int p = 0; p < 4; p++) begin
-        disp_valid[p] <= resolve_valid_q & (resolve_read_q.channel[3:2] == 2'(p));
+        disp_valid[p] <= resolve_valid_q & (resolve_read.channel[3:2] == 2'(p));
       end
-      disp_chan    <= resolve_read_q.channel[1:0];
-      disp_die     <= resolve_read_q.die;
-      disp_entry   <= {resolve_read_q.host_queue, resolve_read_q.seq, resolve_slot,
-                       resolve_read_q.key_tag, resolve_read_q.row,
-                       resolve_read_q.sectors, resolve_read_q.flags};
-      retire_valid <= resolve_alloc;
-      retire_slot  <= candidate_q;
+      disp_chan_n   <= ~resolve_read.channel[1:0];
+      disp_die_n    <= ~resolve_read.die;
+      disp_entry_n  <= ~{resolve_read.host_queue, resolve_read.seq, resolve_slot,
+                         resolve_read.key_tag, resolve_read.row,
+                         resolve_read.sectors, resolve_read.flags};
+      retire_valid  <= resolve_alloc;
+      retire_slot_n <= ~candidate_q;
     end
   end
+
+  assign disp_chan   = ~disp_chan_n;
+  assign disp_die    = ~disp_die_n;
+  assign disp_entry  = ~disp_entry_n;
+  assign retire_slot = ~retire_slot_n;
 
   // ==========================================================================
   // Pin counts and free slot allocation
