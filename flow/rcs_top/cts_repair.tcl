@@ -16,9 +16,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # finds only once the tree is marked as built
 set ::clock_tree_built 1
 top_read_sdc all
-
-# Shift paths get hold repair too, so the scan enable is left free here
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 report_worst_slack -max
@@ -37,6 +34,12 @@ set before [cells_by_name]
 set hold_margin  10
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+
+# Shift paths are timed only with the scan enable at 1, and the scan enable
+# itself never switches in a timed mode, so its own paths are left untimed
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 set cells_after  [llength [[ord::get_db_block] getInsts]]
 
 adopt_new_cells $before

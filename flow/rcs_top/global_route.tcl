@@ -12,9 +12,6 @@ asap7_wire_rc
 set ::clock_tree_built 1
 top_read_sdc all
 
-# Shift paths get hold repair too, so the scan enable is left free here
-unset_case_analysis [get_ports scan_en]
-
 # ============================================================================
 # Route
 # ============================================================================
@@ -60,6 +57,9 @@ set before [cells_by_name]
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 adopt_new_cells $before
 legalize_or_stop $top_build/5_3_global_route_failed.odb
 check_placement -verbose
