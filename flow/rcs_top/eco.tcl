@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Repair on the routed top
+# eco.tcl  Slew and hold repair on the routed top
 # ============================================================================
 
 source flow/rcs_top/load.tcl
@@ -12,41 +12,73 @@ asap7_wire_rc
 set ::clock_tree_built 1
 top_read_sdc all
 
-# The flow's mode holds scan_en at 0, so the scan enable net of the top's
-# flops was never buffered and breaks the slew limit in every mode. It is
-# set free here so that the repair sees its 8,000 loads.
-unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
 
+# ============================================================================
+# Extracted wires
+# ============================================================================
+
+# As in the final extraction: the kit's via resistance, one rule set for
+# both corners
+set tech [ord::get_db_tech]
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $top_build/5_5_eco_routed.spef
+read_spef -corner SS $top_build/5_5_eco_routed.spef
+read_spef -corner FF $top_build/5_5_eco_routed.spef
+
+puts "eco: routed database"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Cells and their places before repair; the nets of cells that are new,
-# resized or moved lose their wires and are routed again
+# Every cell with its master and place, so that only new and changed cells
+# move and only their nets lose their wires
 set before {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+
 repair_design
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 4
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 4
+set_case_analysis 0 [get_ports scan_en]
 adopt_new_cells $before
+
+# Unchanged cells are locked while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 legalize_or_stop $top_build/5_5_eco_failed.odb
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
+set changed 0
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -58,7 +90,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ============================================================================
@@ -73,11 +105,18 @@ foreach vt $flavours {
 }
 filler_placement $fill_cells
 global_connect
+check_placement -verbose
+
+file mkdir $top_build/reports
 detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
 
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $top_build/5_5_eco_final.spef
+read_spef -corner SS $top_build/5_5_eco_final.spef
+read_spef -corner FF $top_build/5_5_eco_final.spef
+puts "eco: repaired database"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $top_build/5_5_eco.odb

@@ -97,10 +97,10 @@ $(eval $(call top_stage,early,5_1_early,$(TOP_BUILD)/5_1_cts.odb $(TOP_BUILD)/vi
 $(eval $(call top_stage,cts_repair,5_2_cts_repair,$(TOP_BUILD)/5_1_early.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,global_route,5_3_global_route,$(TOP_BUILD)/5_2_cts_repair.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,detail_route,5_4_route,$(TOP_BUILD)/5_3_global_route.odb,$(TOP_ROUTE_THREADS)))
-# The ECO stage on the routed database is not yet part of the chain: its
-# first run did not converge in detailed routing (run record r06).
+# The ECO stage repairs slew and hold on extracted wires of the routed
+# database, and routes only the nets that it touched again
 $(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_4_route.odb))
+$(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_5_eco.odb))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 
