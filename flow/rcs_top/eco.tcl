@@ -46,7 +46,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Fill cells are kept with their places, so that the fill under the routed
+# wires stays as it was; new fill goes only where a changed cell left room
+set fill {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match FILLER* $master_name] && ![string match DECAP* $master_name]} continue
+  lappend fill [list [$inst getName] $master_name [$inst getLocation] [$inst getOrient]]
+  dict unset before [$inst getName]
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $fill] fill cells taken out"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
@@ -90,16 +100,53 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Old fill back, except where a new, resized or moved cell stands now
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend changed_boxes [$inst getBBox]
+}
+set db [ord::get_db]
+set restored 0
+set dropped  0
+foreach entry $fill {
+  lassign $entry name master_name location orient
+  set master [$db findMaster $master_name]
+  lassign $location x y
+  set x_high [expr {$x + [$master getWidth]}]
+  set y_high [expr {$y + [$master getHeight]}]
+  set clash 0
+  foreach box $changed_boxes {
+    if {$x < [$box xMax] && $x_high > [$box xMin] && $y < [$box yMax] && $y_high > [$box yMin]} {
+      set clash 1
+      break
+    }
+  }
+  if {$clash} {
+    incr dropped
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco: $restored fill cells back in place, $dropped left out"
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ============================================================================
-# Fill and route
+# Route
 # ============================================================================
 
+# The gaps left get plain fillers only, which carry no metal but the rails
 set fill_cells {}
 foreach vt $flavours {
-  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach filler {FILLERxp5 FILLER} {
     lappend fill_cells ${filler}_ASAP7_75t_[string map {VT ""} $vt]
   }
 }
