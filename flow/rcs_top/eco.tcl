@@ -18,17 +18,14 @@ set block [ord::get_db_block]
 # Extracted wires
 # ============================================================================
 
-# As in the final extraction: the kit's via resistance, one rule set for
-# both corners
-set tech [ord::get_db_tech]
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $top_build/5_5_eco_routed.spef
-read_spef -corner SS $top_build/5_5_eco_routed.spef
-read_spef -corner FF $top_build/5_5_eco_routed.spef
+# Extracted in a session of its own, as the final extraction is. Both ECO
+# runs that extracted in their own session read more than a million
+# violations in the detailed route after it.
+set spef_dir $top_build/eco_spef
+exec env EXTRACT_DB=$top_build/5_4_route.odb EXTRACT_DIR=$spef_dir EXTRACT_CORNERS=SS \
+  openroad -exit -no_init -threads 4 flow/common/extract.tcl > $top_build/5_5_eco_extract.log 2>@1
+read_spef -corner SS $spef_dir/SS.spef
+read_spef -corner FF $spef_dir/SS.spef
 
 puts "eco: routed database"
 report_worst_slack -max
@@ -100,6 +97,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The fill goes back after the route, so that the router sees the cells
+# as they were routed
+
+file mkdir $top_build/reports
+detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
+
+# ============================================================================
+# Fill
+# ============================================================================
 
 # Old fill back, except where a new, resized or moved cell stands now. The
 # gaps around changed cells are then filled site by site, since the filler
@@ -192,26 +207,7 @@ foreach window $windows {
   }
 }
 puts "eco: $gap_cells one-site fillers in the gaps"
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# ============================================================================
-# Route
-# ============================================================================
-
 global_connect
 check_placement -verbose
-
-file mkdir $top_build/reports
-detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
-
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $top_build/5_5_eco_final.spef
-read_spef -corner SS $top_build/5_5_eco_final.spef
-read_spef -corner FF $top_build/5_5_eco_final.spef
-puts "eco: repaired database"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
 write_db $top_build/5_5_eco.odb

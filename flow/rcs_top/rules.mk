@@ -99,7 +99,7 @@ $(eval $(call top_stage,global_route,5_3_global_route,$(TOP_BUILD)/5_2_cts_repai
 $(eval $(call top_stage,detail_route,5_4_route,$(TOP_BUILD)/5_3_global_route.odb,$(TOP_ROUTE_THREADS)))
 # The ECO stage repairs slew and hold on extracted wires of the routed
 # database, and routes only the nets that it touched again
-$(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl flow/common/extract.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_5_eco.odb))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
