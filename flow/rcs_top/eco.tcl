@@ -57,7 +57,55 @@ puts "eco: [llength $fill] fill cells taken out"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# A register that legalization took far from its leaf buffer gets a long
+# clock wire of its own (75 um and 71 ps of slew at TT in run r08). Such a
+# register moves to the leaf nearest to it, ahead of the hold repair.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set far_limit [ord::microns_to_dbu 30.0]
+set far_sinks {}
+foreach leaf $leaves {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+      lappend far_sinks $iterm
+    }
+  }
+}
+set clock_nets {}
+foreach iterm $far_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest  ""
+  set distance inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set d [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest  $leaf
+    }
+  }
+  set old_net [$iterm getNet]
+  set new_net [[$nearest findITerm Y] getNet]
+  if {$new_net eq $old_net} continue
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend clock_nets $old_net $new_net
+  puts "eco: [[$iterm getInst] getName] moves from [$old_net getName] to [$new_net getName]"
+}
+
+# repair_design leaves a constant net alone, so the scan enable tree is
+# repaired with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 4
@@ -91,6 +139,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
