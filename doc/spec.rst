@@ -296,12 +296,15 @@ clock port, ``clk``, which carries ``core_clk`` in func and bist and
 early by the partition's own insertion delay, and flat timing checks the
 result. The clock root is at the centre of the north strip.
 
-In the built top (run r06) the register tree is held back by three buffer
-stages at its root. Every SRAM and partition clock pin has a driver of its
-own, fed from the tree net whose arrival suits it. An SRAM leads its nearest
-leaf by 40 ps, which meets the macro input hold of review finding R10. A
-partition pin leads the top registers by the partition's mean register
-arrival (124.2 ps at SS).
+In the built top the register tree is held back by three buffer stages at
+its root. Every SRAM and partition clock pin has a driver of its own, fed
+from the tree net whose arrival suits it, and each feed is judged at both
+SS and FF, because a feed with long wires gains less than the tree at the
+fast corner. An SRAM leads its nearest leaf by 40 ps, which meets the macro
+input hold of review finding R10. A partition pin leads the top registers on
+its port paths by the partition's mean register arrival (124.2 ps at SS,
+74.8 ps at FF), and the feed aims 6 ps ahead of that, so that the channel
+inputs keep their hold at FF.
 
 No clock gate is used in this release. Registers that hold their value do so
 through an enable on their data input, so every flop is clocked in every
@@ -519,6 +522,24 @@ Partitions have M1 and M2 rails and M5 and M6 straps, and the M5 and M6
 straps are their power pins. The top adds M5 and M6 straps in its own rows, M7
 straps outside the reserved bands and an M8 and M9 mesh over the whole die.
 
+==========  ==========  ==========  =========================================
+Layer       Width       Pitch       Placement
+==========  ==========  ==========  =========================================
+M5          0.120 um    5.4 um      top rows
+M6          0.288 um    5.4 um      top rows, partitions' own straps
+M7          0.544 um    12 um       in the 8 um between the reserved bands
+M7          0.544 um    one each    over each partition, next to its middle
+M8, M9      1.600 um    12 um       whole die, power only
+==========  ==========  ==========  =========================================
+
+The drop analysis takes a partition's current in at the middle of each of
+its M6 supply straps, 2.4 mA a strap, so the M6 between that point and the
+nearest M7 joint would carry the whole current. Each partition therefore
+gets one more M7 strap of each supply as near its middle as the reserved
+bands and the regular straps allow, joined to every M6 supply strap below
+and every M8 strap above. The middle of ``u_quad1`` lies inside a reserved
+band, so its extra straps stand 1.5 um (VDD) and 2.2 um (VSS) from it.
+
 A partition's cells see the drop of its own grid added to the drop of the top
 grid at its power pins, because the two grids are in series. The limit of
 2.5% per rail is therefore shared out between the levels as below.
@@ -660,3 +681,19 @@ Each die instance holds about 150 flops at W = 4 and most of the logic,
 because every window position selects between hold, shift, a new entry and a
 refill. The top's excess lies in the slot map's 64 pin counters and tag
 compares and the 2,048 done flags with their head lookups.
+
+Every flop of the kit that the flow uses has only an inverted output, so a
+register that drives a port, a macro pin or another register directly costs
+an inverter. The top therefore holds the SRAM wrappers' address, write data
+and read data, the slot map's array and port registers, the done flags, the
+reorder read tags and the completion word inverted, with reset values
+inverted to match. The flow's synthesis of the top gives the counts below.
+
+==================  ==========  ==========  =============  ==========================
+RTL                 Flops       Cells       Logic cells    Source
+==================  ==========  ==========  =============  ==========================
+commit 1bcc515      7,892       52,388      48,120         run r06
+commit 28ea01d      7,892       51,155      47,031         run r08
+==================  ==========  ==========  =============  ==========================
+
+Logic cells leave out buffers, ties and macros, as the size check counts.

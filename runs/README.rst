@@ -24,6 +24,8 @@ r03    rcs_quad    GDS, sign-off  +84.7     0       +5.8     0         0      41
 r04    rcs_top     placement      +33.4     0       -11.4    .         .      52,388      9,731 (synth)
 r05    rcs_quad    GDS, sign-off  +48.3     0       +6.1     0         0      42,934      6,134 (cells)
 r06    rcs_top     GDS, sign-off  +12.6     0       -8.6     0         0      56,138      7,717 (cells)
+r07    rcs_top     GDS, sign-off  +6.9      0       -2.7     0         0      56,433      7,786 (cells)
+r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55,578      7,725 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -35,7 +37,10 @@ The records below give cause, fix and figures.
 * r05_quad_rebuilt.rst (partition rebuilt from the current RTL, SIGNOFF PASS)
 * r06_top_routed.rst (top clock tree, routing, GDS, sign-off, flat timing and
   the first ECO attempt)
+* r07_top_flow_fixes.rst (scan enable tree, early clocks at both corners,
+  denser upper grid)
+* r08_top_signed.rst (smaller RTL after freeze, routed ECO stage)
 
-For r05 and r06 the figures are sign-off's on extracted parasitics, the
+For r05 to r08 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

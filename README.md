@@ -9,46 +9,49 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r06](runs/rcs_top_routed.png)
+![Routed top level, run r08](runs/rcs_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 1,111 ps
-with all 25 macros. The partition `rcs_quad` ends `SIGNOFF PASS` (run r05).
-The top `rcs_top` reached GDS and a full `signoff run` (run r06), which
-ends `SIGNOFF OPEN` with every miss on the pending list. It passed 25
-checks, DRC, LVS, equivalence and routing among them, and misses on the
-scan enable net's slew, on hold at the partitions' channel inputs at FF,
-on its static drop and on its size. Flat timing across both levels fails
-hold. Every known miss is listed in `signoff/pending` with its figure, and
-the run records in runs/ give cause and next step. The figures below come
-from the runs named, on the RTL of commit 1bcc515, which is frozen (see
-below).
+Both levels are routed to GDS at 1,111 ps with all 25 macros. The
+partition `rcs_quad` ends `SIGNOFF PASS` (run r05). The top `rcs_top` was
+rebuilt (run r08) with a buffered scan enable tree, partition and SRAM
+clocks matched at both corners, a denser upper power grid, a smaller RTL
+and a routed ECO stage. Its sign-off run ends `SIGNOFF FAIL`: setup, hold,
+clocks, drop, size, DRC, LVS and equivalence pass, one scan enable net
+misses the slew limit (pending), and the levels and record checks fail
+because the partition must be signed off again after the RTL change and
+the recorded cell count moved with it (runs/r08_top_signed.rst). Flat timing across both levels still fails
+hold into the partitions' channel inputs at FF. Every known miss is listed
+in `signoff/pending` with its figure, and the run records in runs/ give
+cause and next step.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1bcc515. Both levels' layouts, their sign-off
-runs and the figures here were built from it. A later RTL change needs a
-reason from a report, a review finding or a failing test, written in its
-commit. The only RTL item that the runs call for is the top's size (48,120
-logic cells against 48,000), which is listed as open.
+The RTL was frozen at commit 1bcc515. One change followed, at commit
+28ea01d, for the reason written in its commit: the size check of run r06
+(48,120 logic cells against 48,000). It stores registers that drive ports,
+macros or registers inverted, since the kit's flops have only an inverted
+output, and brings the top to 47,031 logic cells. The top of run r08 and
+the figures below come from it; the partition's RTL is unchanged since
+1bcc515.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +12.6 ps setup, -6.5 ps hold at FF in func and -8.6 ps in shift (sign-off, partitions by their views); flat +12.6 ps setup, -25.1 ps hold at SS and -55.2 ps at FF | runs r05, r06 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +22.1 ps setup, +1.8 ps hold at FF in every mode (sign-off, partitions by their views); flat +22.1 ps setup, -0.9 ps hold at SS and -34.3 ps at FF | runs r05, r08 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
-| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | run r06 |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | run r08 |
 | Partition utilization | 53% | 55.2% routed | run r05 |
-| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r06 |
-| SLVT share | at most 35% of cells | 21.7% (partition), 20.5% (whole die) | runs r05, r06 |
+| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
+| SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
 | Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 2.62% (VDD), 2.54% (VSS) | run r06 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r08 |
 | Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
-| Top cells | about 16,000 | 52,388 synthesized, 48,120 without buffers and ties | run r06 |
+| Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | `make check-rtl` |
 
 ## Tools
@@ -67,7 +70,7 @@ Verilog, KLayout and Python 3.
 | `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check (about 20 minutes) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make quad-final quad-views` | the partition from RTL to GDS and its abstract, timing views and parasitics for the top (about 35 minutes on 8 threads) |
-| `make top-final` | the top from RTL to GDS, with the routed ECO stage (about 90 minutes) |
+| `make top-final` | the top from RTL to GDS, with the early clock stage and the routed ECO stage (about 2.5 hours on 8 threads, up to 22 GB) |
 | `make -k signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `make own-checks` |
 | `make own-checks` | the floorplan check on both final databases, `scripts/check_results.py`, the gate-level simulations and flat timing |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in build/handoff, with checksums |
@@ -91,8 +94,8 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | latency and march PASS; FAIL on the drop of both levels per rail (3.36% on VDD), listed |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | FAIL on hold, listed |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r08) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | latency and march PASS (run r08); the drop check stopped on a stale pending item of the r08 sign-off run and is not measured |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r08) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r08) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | FAIL on hold into the partitions at FF (run r08), listed |
