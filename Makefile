@@ -136,7 +136,7 @@ reset-sim-top: $(SIM_TOP) $(SIM_QUAD)
 FLAT_CORNERS := SS FF
 FLAT_BUILD   := build/flat_timing
 
-build/%/spef/netlist.v build/%/spef/SS.spef build/%/spef/FF.spef: build/%/6_final.odb flow/common/extract.tcl flow/common/asap7.tcl
+build/%/spef/netlist.v build/%/spef/SS.spef build/%/spef/FF.spef: build/%/6_final.odb flow/common/extract.tcl flow/common/names.tcl flow/common/asap7.tcl
 	@mkdir -p build/$*/spef
 	EXTRACT_DB=$< EXTRACT_DIR=build/$*/spef EXTRACT_CORNERS="$(FLAT_CORNERS)" \
 	  openroad -exit -no_init -threads 4 flow/common/extract.tcl > build/$*/spef/extract.log 2>&1 || { tail -n 20 build/$*/spef/extract.log; exit 1; }

@@ -5,6 +5,7 @@
 # Needs EXTRACT_DB, EXTRACT_DIR and EXTRACT_CORNERS. The netlist is written
 # in the same session as the SPEF, so that both carry the same names.
 source flow/common/asap7.tcl
+source flow/common/names.tcl
 
 set folder $::env(EXTRACT_DIR)
 file mkdir $folder
@@ -16,25 +17,9 @@ set block [ord::get_db_block]
 # Net names
 # ============================================================================
 
-# OpenSTA reads a SPEF node NAME:N as pin N of instance NAME whenever such an
-# instance exists, so a net named like an instance (as the clock feed chains
-# are) loses its inner nodes. Such nets are renamed in this session only; the
-# database is not written back.
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $instance_names $name]} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
+# Nets named like instances are renamed in this session only (see
+# asap7_rename_instance_nets); the database is not written back.
+set renamed [llength [asap7_rename_instance_nets $block]]
 
 # ============================================================================
 # Netlist

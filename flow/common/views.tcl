@@ -4,11 +4,13 @@
 
 # The LEF needs VIEW_DB and VIEW_LEF. A timing model needs VIEW_DB, VIEW_SDC,
 # VIEW_MODE, VIEW_CORNER, VIEW_VT, VIEW_MACROS and VIEW_LIB (VIEW_LATENCY
-# for the mean register clock arrival, VIEW_SPEF for the parasitics and
-# VIEW_BLOCK_LIBS for blocks inside, too), and takes one
+# for the mean register clock arrival, VIEW_SPEF for a copy of the parasitics
+# and VIEW_BLOCK_LIBS for blocks inside, too; VIEW_PARASITICS, the final
+# extraction's SPEF, for a routed database), and takes one
 # corner a session: with several loaded, every model gets the slow corner's
 # clock to output.
 source flow/common/asap7.tcl
+source flow/common/names.tcl
 
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
@@ -43,10 +45,18 @@ set ::sdc_for_views   1
 set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 read_sdc $::env(VIEW_SDC)
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  # The wires come from the final extraction's SPEF (VIEW_PARASITICS), read
+  # on the database's net names as extract.tcl renamed them. An extraction
+  # in this session would reach the timer without its wire resistance: the
+  # views written so until run r08 put the partition's leaves 40 to 50 ps
+  # too early at FF.
+  if {![info exists ::env(VIEW_PARASITICS)] || ![file exists $::env(VIEW_PARASITICS)]} {
+    error "views.tcl: a routed database needs VIEW_PARASITICS, the SPEF of extract.tcl"
+  }
+  asap7_rename_instance_nets $block
+  read_spef $::env(VIEW_PARASITICS)
   if {[info exists ::env(VIEW_SPEF)]} {
-    write_spef $::env(VIEW_SPEF)
+    file copy -force $::env(VIEW_PARASITICS) $::env(VIEW_SPEF)
   }
 } else {
   estimate_parasitics -placement

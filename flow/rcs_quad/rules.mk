@@ -144,7 +144,7 @@ QUAD_TIMING     := $(foreach mode,$(QUAD_MODES),$(foreach corner,$(QUAD_CORNERS)
 quad-timing: $(QUAD_TIMING)
 quad-timing-final: $(subst timing_,timing_6_final_,$(QUAD_TIMING))
 
-$(QUAD_BUILD)/reports/timing_6_final_%.rpt: $(QUAD_BUILD)/6_final.odb $(QUAD_FLOW)/timing.tcl $(QUAD_FLOW)/rcs_quad.sdc flow/common/paths.tcl
+$(QUAD_BUILD)/reports/timing_6_final_%.rpt: $(QUAD_BUILD)/6_final.odb $(QUAD_BUILD)/spef/SS.spef $(QUAD_FLOW)/timing.tcl $(QUAD_FLOW)/rcs_quad.sdc flow/common/paths.tcl
 	@mkdir -p $(QUAD_BUILD)/reports $(QUAD_BUILD)/logs
 	STAGE_DB=6_final STAGE_MODE=$(word 1,$(subst _, ,$*)) STAGE_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(QUAD_OPENROAD) $(QUAD_FLOW)/timing.tcl > $(QUAD_BUILD)/logs/timing_6_final_$*.log 2>&1
@@ -156,8 +156,8 @@ $(QUAD_BUILD)/reports/timing_%.rpt: $(QUAD_BUILD)/4_3_place.odb $(QUAD_FLOW)/tim
 
 # Views of the final database for the top. Each corner's model is written in
 # a session of its own: with several corners loaded, every model gets the
-# slow corner's clock to output. The slow session also writes the extracted
-# parasitics, which are the same at every corner of the kit.
+# slow corner's clock to output. Each reads the final extraction's SPEF, which
+# is the same at every corner of the kit, and the slow session copies it.
 QUAD_VIEW_CORNERS := slow fast typical
 quad_kit_corner    = $(or $(if $(filter slow,$(1)),SS),$(if $(filter fast,$(1)),FF),$(if $(filter typical,$(1)),TT),$(1))
 
@@ -169,9 +169,10 @@ $(QUAD_BUILD)/views/rcs_quad.lef: $(QUAD_BUILD)/6_final.odb flow/common/views.tc
 	@mkdir -p $(QUAD_BUILD)/views $(QUAD_BUILD)/logs
 	VIEW_DB=$< VIEW_LEF=$@ $(QUAD_OPENROAD) flow/common/views.tcl > $(QUAD_BUILD)/logs/views_lef.log 2>&1
 
-$(QUAD_BUILD)/views/rcs_quad_%.lib: $(QUAD_BUILD)/6_final.odb flow/common/views.tcl flow/common/asap7.tcl $(QUAD_FLOW)/rcs_quad.sdc
+$(QUAD_BUILD)/views/rcs_quad_%.lib: $(QUAD_BUILD)/6_final.odb $(QUAD_BUILD)/spef/SS.spef flow/common/views.tcl flow/common/names.tcl flow/common/asap7.tcl $(QUAD_FLOW)/rcs_quad.sdc
 	@mkdir -p $(QUAD_BUILD)/views $(QUAD_BUILD)/logs
-	VIEW_DB=$< VIEW_SDC=$(QUAD_FLOW)/rcs_quad.sdc VIEW_MODE=all VIEW_CORNER=$(call quad_kit_corner,$*) VIEW_LIB=$@ \
+	VIEW_DB=$< VIEW_PARASITICS=$(QUAD_BUILD)/spef/SS.spef \
+	  VIEW_SDC=$(QUAD_FLOW)/rcs_quad.sdc VIEW_MODE=all VIEW_CORNER=$(call quad_kit_corner,$*) VIEW_LIB=$@ \
 	  VIEW_LATENCY=$(QUAD_BUILD)/views/rcs_quad_$*.latency \
 	  $(if $(filter slow,$*),VIEW_SPEF=$(QUAD_BUILD)/views/rcs_quad.spef) \
 	  VIEW_VT="$(QUAD_VT)" VIEW_MACROS=fakeram7_128x64 \

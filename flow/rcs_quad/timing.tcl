@@ -4,6 +4,7 @@
 
 source flow/rcs_quad/settings.tcl
 source flow/common/paths.tcl
+source flow/common/names.tcl
 
 set mode   $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
@@ -24,9 +25,15 @@ if {$stage eq "4_3_place"} {
   quad_constraints $mode
   estimate_parasitics -placement
 } else {
+  # The final extraction's SPEF; an extraction in this session would reach
+  # the timer without its wire resistance
+  set spef $build/spef/SS.spef
+  if {$stage ne "6_final" || ![file exists $spef]} {
+    error "timing.tcl: a routed stage is timed on $spef, from the final database only"
+  }
   set ::clock_tree_built 1
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  asap7_rename_instance_nets [ord::get_db_block]
+  read_spef $spef
   quad_constraints $mode
 }
 

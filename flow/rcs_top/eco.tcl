@@ -4,6 +4,7 @@
 
 source flow/rcs_top/load.tcl
 source flow/rcs_top/fences.tcl
+source flow/common/names.tcl
 
 read_db $top_build/5_4_route.odb
 asap7_read_liberty {SS FF} $flavours {fakeram7_256x32} $quad_libs
@@ -24,6 +25,7 @@ set block [ord::get_db_block]
 set spef_dir $top_build/eco_spef
 exec env EXTRACT_DB=$top_build/5_4_route.odb EXTRACT_DIR=$spef_dir EXTRACT_CORNERS=SS \
   openroad -exit -no_init -threads 4 flow/common/extract.tcl > $top_build/5_5_eco_extract.log 2>@1
+set renamed_nets [asap7_rename_instance_nets $block]
 read_spef -corner SS $spef_dir/SS.spef
 read_spef -corner FF $spef_dir/SS.spef
 
@@ -261,4 +263,5 @@ puts "eco: $gap_cells one-site fillers in the gaps"
 global_connect
 check_placement -verbose
 
+asap7_restore_net_names $renamed_nets
 write_db $top_build/5_5_eco.odb

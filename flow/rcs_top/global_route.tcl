@@ -55,7 +55,14 @@ report_tns -min
 # Cells added or moved here are routed again alone
 set before [cells_by_name]
 global_route -start_incremental
-repair_design
+# The scan enable tree is repaired here too, on routed wires and with its
+# case analysis lifted, since repair_design leaves a constant net alone. In
+# run r08 only the placement's repair had seen it, and its nets reached 489 ps
+# of slew once routed, one of them still 456 ps after the routed ECO. The
+# margin covers the routed wires' detours.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 10

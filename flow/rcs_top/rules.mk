@@ -99,7 +99,7 @@ $(eval $(call top_stage,global_route,5_3_global_route,$(TOP_BUILD)/5_2_cts_repai
 $(eval $(call top_stage,detail_route,5_4_route,$(TOP_BUILD)/5_3_global_route.odb,$(TOP_ROUTE_THREADS)))
 # The ECO stage repairs slew and hold on extracted wires of the routed
 # database, and routes only the nets that it touched again
-$(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl flow/common/extract.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl flow/common/extract.tcl flow/common/names.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_5_eco.odb))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
@@ -149,9 +149,9 @@ $(TOP_VIEW_DIR)/rcs_top.lef: $(TOP_BUILD)/6_final.odb flow/common/views.tcl
 	@mkdir -p $(TOP_VIEW_DIR)
 	VIEW_DB=$< VIEW_LEF=$@ $(TOP_OPENROAD) flow/common/views.tcl > $(TOP_VIEW_DIR)/views_lef.log 2>&1
 
-$(TOP_VIEW_DIR)/rcs_top_%.lib: $(TOP_BUILD)/6_final.odb flow/common/views.tcl flow/common/asap7.tcl $(TOP_FLOW)/rcs_top.sdc
+$(TOP_VIEW_DIR)/rcs_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/spef/SS.spef flow/common/views.tcl flow/common/names.tcl flow/common/asap7.tcl $(TOP_FLOW)/rcs_top.sdc
 	@mkdir -p $(TOP_VIEW_DIR)
-	VIEW_DB=$< VIEW_SDC=$(TOP_FLOW)/rcs_top.sdc VIEW_MODE=all VIEW_CORNER=$(call top_kit_corner,$*) VIEW_LIB=$@ \
+	VIEW_DB=$< VIEW_PARASITICS=$(TOP_BUILD)/spef/SS.spef VIEW_SDC=$(TOP_FLOW)/rcs_top.sdc VIEW_MODE=all VIEW_CORNER=$(call top_kit_corner,$*) VIEW_LIB=$@ \
 	  $(if $(filter slow,$*),VIEW_SPEF=$(TOP_VIEW_DIR)/rcs_top.spef) \
 	  VIEW_VT="$(TOP_VT)" VIEW_MACROS=fakeram7_256x32 \
 	  VIEW_BLOCK_LIBS="$(call top_kit_corner,$*) $(QUAD_VIEWS)/rcs_quad_$*.lib" \
