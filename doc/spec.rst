@@ -302,9 +302,12 @@ from the tree net whose arrival suits it, and each feed is judged at both
 SS and FF, because a feed with long wires gains less than the tree at the
 fast corner. An SRAM leads its nearest leaf by 40 ps, which meets the macro
 input hold of review finding R10. A partition pin leads the top registers on
-its port paths by the partition's mean register arrival (124.2 ps at SS,
-74.8 ps at FF), and the feed aims 6 ps ahead of that, so that the channel
-inputs keep their hold at FF.
+its port paths by the partition's mean register arrival (170.4 ps at SS,
+112.5 ps at FF, from the views of the partition's final database timed on
+its extracted SPEF), and the feed aims 6 ps ahead of that, so that the
+channel inputs keep their hold at FF. The views are written on the SPEF of
+the final extraction; timed after an extraction in the same session, the
+wires lost their resistance and the figures were 124.2 and 74.8 ps.
 
 No clock gate is used in this release. Registers that hold their value do so
 through an enable on their data input, so every flop is clocked in every

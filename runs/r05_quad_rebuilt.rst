@@ -58,7 +58,10 @@ in every mode.
 
 The views for the top were written afterwards, one corner a session. Their
 mean register arrival from the clock pin, without the port's driving cell,
-is 124.2 ps at SS and 74.8 ps at FF.
+is 124.2 ps at SS and 74.8 ps at FF. These views were timed after an
+extraction in the same session, whose wires reached the timer without their
+resistance; written again on the final extraction's SPEF (run r09), the same
+database gives 170.4 ps at SS and 112.5 ps at FF.
 
 4 Sign-off result
 =================

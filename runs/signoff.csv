@@ -23,6 +23,6 @@ rcs_top,max_delays_ns,0.6
 rcs_top,period_ns,1.111
 rcs_top,power_mw,239.341
 rcs_top,setup_slack_ns,0.01255
-rcs_top,synth_cells,52375
+rcs_top,synth_cells,51142
 rcs_top,timed_endpoints,57320
 rcs_top,wire_length_um,466653
