@@ -112,6 +112,25 @@ repair_timing -hold -hold_margin 4
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold buffers at a port stand on the port itself, below the core's first
+# row: moved into the core, they join the south band's group as a buffer
+# there must (in the first ECO run on the corrected views, five such buffers
+# at chan_done_data inputs joined no group and could not be legalized)
+set core [$block getCoreArea]
+set clamped 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set new_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set new_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr clamped
+  }
+}
+puts "eco: $clamped new cells moved into the core"
 adopt_new_cells $before
 
 # Unchanged cells are locked while the new ones are legalized
