@@ -26,6 +26,7 @@ r05    rcs_quad    GDS, sign-off  +48.3     0       +6.1     0         0      42
 r06    rcs_top     GDS, sign-off  +12.6     0       -8.6     0         0      56,138      7,717 (cells)
 r07    rcs_top     GDS, sign-off  +6.9      0       -2.7     0         0      56,433      7,786 (cells)
 r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55,578      7,725 (cells)
+r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56,531      7,802 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -40,7 +41,9 @@ The records below give cause, fix and figures.
 * r07_top_flow_fixes.rst (scan enable tree, early clocks at both corners,
   denser upper grid)
 * r08_top_signed.rst (smaller RTL after freeze, routed ECO stage)
+* r09_views_corrected.rst (partition views timed on the extracted SPEF,
+  partition signed off on the current RTL, top rebuilt, flat timing passes)
 
-For r05 to r08 the figures are sign-off's on extracted parasitics, the
+For r05 to r09 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

@@ -9,22 +9,23 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r08](runs/rcs_top_routed.png)
+![Routed top level, run r09](runs/rcs_top_routed.png)
 
 ## Status
 
 Both levels are routed to GDS at 1,111 ps with all 25 macros. The
-partition `rcs_quad` ends `SIGNOFF PASS` (run r05). The top `rcs_top` was
-rebuilt (run r08) with a buffered scan enable tree, partition and SRAM
-clocks matched at both corners, a denser upper power grid, a smaller RTL
-and a routed ECO stage. Its sign-off run ends `SIGNOFF FAIL`: setup, hold,
-clocks, drop, size, DRC, LVS and equivalence pass, one scan enable net
-misses the slew limit (pending), and the levels and record checks fail
-because the partition must be signed off again after the RTL change and
-the recorded cell count moved with it (runs/r08_top_signed.rst). Flat timing across both levels still fails
-hold into the partitions' channel inputs at FF. Every known miss is listed
-in `signoff/pending` with its figure, and the run records in runs/ give
-cause and next step.
+partition `rcs_quad` ends `SIGNOFF PASS` on the current RTL (run r09, the
+database of run r05). Its timing views are now written on the final
+extraction's SPEF; those of r05 lacked wire resistance and put the
+partition's leaves 40 to 50 ps early, which caused the flat hold misses of
+run r08. The top `rcs_top`, rebuilt on the corrected views (run r09), ends
+`SIGNOFF FAIL` with 28 checks passed: slack (+18.8 ps setup at SS, +2.8 ps
+hold at FF), levels, record, DRC, LVS, equivalence, drop and size pass;
+electrical (28 pins at SS and 40 at FF over the slew limit, scan enable
+nets) and clocks (six registers at 71.6 ps of clock slew at TT) fail and
+are listed in `signoff/pending`. Flat timing across both levels passes in
+every mode at SS and FF (runs/r09_views_corrected.rst). The run records in
+runs/ give cause and next step.
 
 ## RTL freeze
 
@@ -40,16 +41,16 @@ the figures below come from it; the partition's RTL is unchanged since
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +22.1 ps setup, +1.8 ps hold at FF in every mode (sign-off, partitions by their views); flat +22.1 ps setup, -0.9 ps hold at SS and -34.3 ps at FF | runs r05, r08 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +18.8 ps setup, +2.8 ps hold at FF in every mode (sign-off, partitions by their views); flat +18.8 ps setup, +0.8 ps hold at FF | runs r05, r09 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
-| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | run r08 |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | runs r08, r09 |
 | Partition utilization | 53% | 55.2% routed | run r05 |
 | Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
 | SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
 | Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r08 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r09 |
 | Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
 | Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | `make check-rtl` |
@@ -94,8 +95,8 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r08) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | latency and march PASS (run r08); the drop check stopped on a stale pending item of the r08 sign-off run and is not measured |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r08, r09) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r09): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
 | `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r08) |
 | `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r08) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | FAIL on hold into the partitions at FF (run r08), listed |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r09): +18.8 ps setup at SS, +0.8 ps hold at FF |
