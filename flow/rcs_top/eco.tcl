@@ -205,10 +205,11 @@ foreach iterm $far_sinks {
   puts "eco: [[$iterm getInst] getName] moves from [$old_net getName] to [$new_net getName]"
 }
 
-# repair_design leaves a constant net alone, so the scan enable tree is
-# repaired with its case analysis lifted
-unset_case_analysis [get_ports scan_en]
-repair_design
+# The stock repair_design is not run here: with no wire estimate loaded it
+# times on wire load models, and after the slew repair above it strung 178
+# BUFx2 repeaters 144 um apart on 120 nets (up to 745 ps of slew, second
+# ECO run on the corrected views). Slew is repaired above on the extracted
+# wires.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 1 [get_ports scan_en]
