@@ -132,5 +132,6 @@ The floorplan check passes on the final database (SLVT 20.8% of all cells
 of both levels). ``check_results.py`` passes on the two sign-off runs:
 issue latency 4 to 7 cycles, march 5,139 cycles, and the drop of both
 levels per rail, VDD 0.744 + 1.211% and VSS 0.730 + 1.111% against 2.5%.
-The gate-level scan shift and four-state simulations were not run on this
-layout.
+The gate-level scan shift and four-state simulations (``make gate-sims``)
+were run on the same layout as rebuilt from a clean checkout (record r10,
+section 5) and pass on both levels, the partition's scan selftest included.

@@ -100,6 +100,6 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r08, r09) |
 | `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r09): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r08) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r08) |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (layout of run r09, as rebuilt from a clean checkout) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (layout of run r09, as rebuilt from a clean checkout) |
 | `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r09): +18.8 ps setup at SS, +0.8 ps hold at FF |
