@@ -59,94 +59,6 @@ puts "eco: [llength $fill] fill cells taken out"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# ============================================================================
-# Slew on extracted wires
-# ============================================================================
-
-# repair_design in this session times the nets it changes on wire load
-# models, since no wire estimate is loaded, and it leaves a constant net
-# alone, so the first ECO on the corrected views left 28 pins over the slew
-# limit at SS and 40 at FF, scan enable nets among them. Here the pins over
-# 90% of the limit are found on the extracted wires with the scan enable's
-# case analysis lifted. A buffer that drives them is made stronger, which
-# keeps its wires and their SPEF; the largest buffer, or any other cell,
-# gets a buffer for the farther half of its loads instead.
-set slew_target_ps 288
-set stronger {
-  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx12f BUFx4f BUFx12f BUFx5 BUFx12f
-  BUFx6f BUFx12f BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24
-  BUFx16f BUFx24
-}
-proc slew_drivers {target_ps} {
-  set_max_transition $target_ps [current_design]
-  with_output_to_variable report {
-    report_check_types -max_slew -violators
-  }
-  set_max_transition 320 [current_design]
-  set drivers {}
-  foreach line [split $report "\n"] {
-    if {![string match "*VIOLATED*" $line]} continue
-    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] [lindex $line 0]]]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] $driver
-    }
-  }
-  return $drivers
-}
-unset_case_analysis [get_ports scan_en]
-set slew_buffers 0
-set slew_resized 0
-set slew_done {}
-for {set round 1} {$round <= 2} {incr round} {
-  set drivers [slew_drivers $slew_target_ps]
-  puts "eco: slew round $round, [dict size $drivers] drivers over $slew_target_ps ps"
-  dict for {driver_name driver_pin} $drivers {
-    if {[dict exists $slew_done $driver_name]} continue
-    dict set slew_done $driver_name 1
-    set cell  [get_cells -of_objects $driver_pin]
-    set inst  [sta::sta_to_db_inst $cell]
-    set master_name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [split [string map {_ASAP7_75t_ |} $master_name] |] kind flavour
-    if {[dict exists $stronger $kind]} {
-      replace_cell $cell [dict get $stronger $kind]_ASAP7_75t_$flavour
-      incr slew_resized
-      puts "eco: $master_name [get_full_name $cell] -> [dict get $stronger $kind]_ASAP7_75t_$flavour"
-      continue
-    }
-    # The farther half of the loads gets a buffer of its own
-    set net [get_nets -of_objects $driver_pin]
-    lassign [$inst getLocation] x0 y0
-    set loads {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-      lassign [$load_inst getLocation] x y
-      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
-    }
-    if {[llength $loads] < 4} continue
-    set loads [lsort -real -decreasing -index 0 $loads]
-    set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      incr sum_x [lindex $entry 2]
-      incr sum_y [lindex $entry 3]
-    }
-    set count [llength $far]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net \
-      -load_pins [lmap entry $far {lindex $entry 1}] \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
-      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-    puts "eco: $master_name [get_full_name $cell]: $count of [llength $loads] loads behind eco_slew_$slew_buffers"
-    incr slew_buffers
-  }
-}
-set_case_analysis 0 [get_ports scan_en]
-puts "eco: $slew_resized drivers made stronger, $slew_buffers buffers for far loads"
-
 # A register that legalization took far from its leaf buffer gets a long
 # clock wire of its own (75 um and 71 ps of slew at TT in run r08). Such a
 # register moves to the leaf nearest to it, ahead of the hold repair.
@@ -157,8 +69,6 @@ foreach inst [$block getInsts] {
   }
 }
 set far_limit [ord::microns_to_dbu 30.0]
-set slow_sink_ps 50.0
-set slow_sinks {}
 set far_sinks {}
 foreach leaf $leaves {
   lassign [$leaf getLocation] leaf_x leaf_y
@@ -168,15 +78,6 @@ foreach leaf $leaves {
     lassign [$inst getLocation] x y
     if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
       lappend far_sinks $iterm
-      continue
-    }
-    # A sink on a slow branch of its leaf's routed net (71.6 ps at TT against
-    # 29 ps on the rest of the net, six registers of one leaf, first ECO on
-    # the corrected views) moves to another leaf
-    set clock_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$clock_pin ne "" && [get_property $clock_pin slew_max] > $slow_sink_ps} {
-      lappend far_sinks $iterm
-      dict set slow_sinks [$inst getName] 1
     }
   }
 }
@@ -185,10 +86,7 @@ foreach iterm $far_sinks {
   lassign [[$iterm getInst] getLocation] x y
   set nearest  ""
   set distance inf
-  set own_net [$iterm getNet]
-  set slow [dict exists $slow_sinks [[$iterm getInst] getName]]
   foreach leaf $leaves {
-    if {$slow && [[$leaf findITerm Y] getNet] eq $own_net} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set d [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$d < $distance} {
@@ -205,11 +103,10 @@ foreach iterm $far_sinks {
   puts "eco: [[$iterm getInst] getName] moves from [$old_net getName] to [$new_net getName]"
 }
 
-# The stock repair_design is not run here: with no wire estimate loaded it
-# times on wire load models, and after the slew repair above it strung 178
-# BUFx2 repeaters 144 um apart on 120 nets (up to 745 ps of slew, second
-# ECO run on the corrected views). Slew is repaired above on the extracted
-# wires.
+# repair_design leaves a constant net alone, so the scan enable tree is
+# repaired with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 set_case_analysis 1 [get_ports scan_en]
@@ -246,24 +143,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# New and resized cells keep a site free on each side, so that a stronger
-# buffer next to an unchanged cell leaves that cell's pins an access point
-# (the detailed route stopped with DRT-1231 at a scan enable pin without it)
-set padded {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  lappend padded $inst
-}
-if {[llength $padded]} {
-  set padded_cells {}
-  foreach inst $padded {
-    lappend padded_cells {*}[get_cells [$inst getName]]
-  }
-  set_placement_padding -instances $padded_cells -left 1 -right 1
-}
-puts "eco: [llength $padded] new or resized cells padded by one site"
 legalize_or_stop $top_build/5_5_eco_failed.odb
 foreach inst $locked {
   $inst setPlacementStatus PLACED
