@@ -27,7 +27,7 @@ r06    rcs_top     GDS, sign-off  +12.6     0       -8.6     0         0      56
 r07    rcs_top     GDS, sign-off  +6.9      0       -2.7     0         0      56,433      7,786 (cells)
 r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55,578      7,725 (cells)
 r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56,531      7,802 (cells)
-r10    rcs_top     ECO, stopped   .         .       .        .         .      .           .
+r10    rcs_top     ECO attempts   .         .       -1.5     .         0      .           .
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -44,8 +44,8 @@ The records below give cause, fix and figures.
 * r08_top_signed.rst (smaller RTL after freeze, routed ECO stage)
 * r09_views_corrected.rst (partition views timed on the extracted SPEF,
   partition signed off on the current RTL, top rebuilt, flat timing passes)
-* r10_top_eco_attempts.rst (two ECO attempts for the slew and clock slew
-  misses, both stopped; make signoff from a clean checkout)
+* r10_top_eco_attempts.rst (three ECO attempts for the slew and clock slew
+  misses, none signed off; make signoff from a clean checkout)
 
 For r05 to r09 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave

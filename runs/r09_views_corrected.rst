@@ -134,4 +134,4 @@ issue latency 4 to 7 cycles, march 5,139 cycles, and the drop of both
 levels per rail, VDD 0.744 + 1.211% and VSS 0.730 + 1.111% against 2.5%.
 The gate-level scan shift and four-state simulations (``make gate-sims``)
 were run on the same layout as rebuilt from a clean checkout (record r10,
-section 5) and pass on both levels, the partition's scan selftest included.
+section 7) and pass on both levels, the partition's scan selftest included.

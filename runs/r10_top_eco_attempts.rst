@@ -1,5 +1,5 @@
 .. ============================================================================
-.. r10_top_eco_attempts.rst  Two ECO attempts on the routed top of r09
+.. r10_top_eco_attempts.rst  Three ECO attempts on the routed top of r09
 .. ============================================================================
 
 ===================================================
@@ -9,11 +9,11 @@ r10 Two ECO attempts on the routed top of r09
 1 Runs
 ======
 
-The routed top database of r09 (``5_4_route.odb``) went through two changed
-ECO stages, for the two misses of r09 (electrical and clocks). Neither
-reached a sign-off verdict. The flow in the repository keeps the ECO stage
-of r09 (commit da29dd8), which rebuilds the layout of r09; the changed
-stages are in commits f0d7988 and a1463f8.
+The routed top database of r09 (``5_4_route.odb``) went through three
+changed ECO stages, for the two misses of r09 (electrical and clocks). None
+signed off. The flow in the repository keeps the ECO stage of r09 (commit
+da29dd8), which rebuilds the layout of r09; the changed stages are in
+commits f0d7988, a1463f8 and f00123f.
 
 2 ECO changes tried
 ===================
@@ -51,11 +51,41 @@ Without the stock repair_design, the stage changed 101 cells and rerouted
     [ERROR DRT-1231] Pin u_intake/credit_q\[38\]$_SDFFE_PN0P_/SE does not have access point
 
 The router finds no access point on a scan enable pin; whether its flop
-stands next to a buffer that the slew step made wider was not checked. The
-next step is to strip that pin's net too and route again, or to pad the
-resized buffers before legalization, and then to run the sign-off.
+stands next to a buffer that the slew step made wider was not checked.
 
-5 Make signoff from a clean checkout
+5 Attempt 3 (commit f00123f)
+============================
+
+As attempt 2, with one free site on each side of the 101 new or resized
+cells during legalization. The detailed route ended with 0 violations. A
+slew check on its own extraction read 9 pins over 320 ps (47 in attempt 1),
+and the clock slew of every register stayed under 29 ps at TT (71.6 ps in
+r09). A full ``signoff run`` was started; its first checks read:
+
+.. code-block:: text
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 9 pins over; worst eco_slew_712147/A 0.4929 ns (at most 0.32), eco_slew_412144/A 0.4923 ns (at most 0.32)
+    FAIL  slack        60 of 63 items passed
+            fail hold/func/FF: -0.001547 ns (at least 0), u_reorder/g_bank[5].u_bank/read_data[21]$_DFF_P_/QN to u_reorder/g_bank[5].u_bank/read_data[20]$_DFF_P_/SI; 1 of 17510 endpoints miss
+
+The worst slew misses are at the inputs of the buffers that the slew step
+put beside the far loads of two INVx4 gates in ``u_config``: placed at the
+loads' centroid, they leave a long wire from the gate. The hold miss is a
+scan path into a register that the slew step moved to another leaf; hold
+repair timed its new clock connection without wires. Both point to the next
+step: split a small gate's loads only near the gate, or make the gate
+stronger, and move slow sinks before the extraction that the hold repair
+reads. The run's remaining checks were not waited for before this record.
+
+6 Next step
+===========
+
+Rerun the ECO with the slow-sink moves ahead of a second extraction, so
+that hold is repaired on the new clock connections, and with gate drivers
+sized up instead of split; then run the sign-off.
+
+7 Make signoff from a clean checkout
 ====================================
 
 A clone of commit d411a89, with the ECO fix of commit da29dd8 taken in

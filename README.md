@@ -24,8 +24,9 @@ hold at FF), levels, record, DRC, LVS, equivalence, drop and size pass;
 electrical (28 pins at SS and 40 at FF over the slew limit, scan enable
 nets) and clocks (six registers at 71.6 ps of clock slew at TT) fail and
 are listed in `signoff/pending`. Flat timing across both levels passes in
-every mode at SS and FF (runs/r09_views_corrected.rst). Two ECO attempts
-on that layout for the two misses stopped before a verdict, and the flow
+every mode at SS and FF (runs/r09_views_corrected.rst). Three ECO attempts
+on that layout for the two misses did not sign off (the last cleared the
+clock slew but left nine slew misses and a 1.5 ps hold miss), and the flow
 keeps the ECO stage of r09 (runs/r10_top_eco_attempts.rst). `make signoff`
 from a clean checkout rebuilt the partition and the top of r09 with the
 same figures. The run records in runs/ give cause and next step.
