@@ -27,7 +27,7 @@ r06    rcs_top     GDS, sign-off  +12.6     0       -8.6     0         0      56
 r07    rcs_top     GDS, sign-off  +6.9      0       -2.7     0         0      56,433      7,786 (cells)
 r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55,578      7,725 (cells)
 r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56,531      7,802 (cells)
-r10    rcs_top     ECO attempts   .         .       -1.5     .         0      .           .
+r10    rcs_top     ECO attempts   .         .       -1.5     .         .      .           .
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
