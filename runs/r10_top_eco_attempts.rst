@@ -76,7 +76,8 @@ scan path into a register that the slew step moved to another leaf; hold
 repair timed its new clock connection without wires. Both point to the next
 step: split a small gate's loads only near the gate, or make the gate
 stronger, and move slow sinks before the extraction that the hold repair
-reads. The run's remaining checks were not waited for before this record.
+reads. The run's clocks check passed (15 of 15 items); it was stopped during its
+DRC, so its other late checks (DRC, LVS, drop, mutants) have no result.
 
 6 Next step
 ===========
