@@ -1,12 +1,31 @@
 # ============================================================================
-# eco.tcl  Slew and hold repair on the routed top
+# eco.tcl  Slew and hold repair on the routed top, in two passes
 # ============================================================================
+
+# Sourced by eco_slew.tcl (eco_pass slew) and eco_hold.tcl (eco_pass hold).
+# The slew pass repairs slew on the extracted wires of the routed database,
+# moves slow clock sinks to another leaf and routes what it changed. The
+# hold pass extracts that result again, so that hold is repaired on the new
+# clock connections and new buffers with their wires (in the third ECO
+# attempt on the corrected views, a register moved to another leaf missed
+# hold by 1.5 ps at FF, timed on its new clock connection without wires).
 
 source flow/rcs_top/load.tcl
 source flow/rcs_top/fences.tcl
 source flow/common/names.tcl
 
-read_db $top_build/5_4_route.odb
+if {$eco_pass eq "slew"} {
+  set eco_input  $top_build/5_4_route.odb
+  set eco_output $top_build/5_5_eco_slew.odb
+} elseif {$eco_pass eq "hold"} {
+  set eco_input  $top_build/5_5_eco_slew.odb
+  set eco_output $top_build/5_6_eco_hold.odb
+} else {
+  error "eco.tcl: eco_pass is slew or hold, not $eco_pass"
+}
+puts "eco: pass $eco_pass, $eco_input to $eco_output"
+
+read_db $eco_input
 asap7_read_liberty {SS FF} $flavours {fakeram7_256x32} $quad_libs
 asap7_dont_use
 asap7_wire_rc
@@ -22,14 +41,14 @@ set block [ord::get_db_block]
 # Extracted in a session of its own, as the final extraction is. Both ECO
 # runs that extracted in their own session read more than a million
 # violations in the detailed route after it.
-set spef_dir $top_build/eco_spef
-exec env EXTRACT_DB=$top_build/5_4_route.odb EXTRACT_DIR=$spef_dir EXTRACT_CORNERS=SS \
-  openroad -exit -no_init -threads 4 flow/common/extract.tcl > $top_build/5_5_eco_extract.log 2>@1
+set spef_dir $top_build/eco_spef_$eco_pass
+exec env EXTRACT_DB=$eco_input EXTRACT_DIR=$spef_dir EXTRACT_CORNERS=SS \
+  openroad -exit -no_init -threads 4 flow/common/extract.tcl > $top_build/eco_${eco_pass}_extract.log 2>@1
 set renamed_nets [asap7_rename_instance_nets $block]
 read_spef -corner SS $spef_dir/SS.spef
 read_spef -corner FF $spef_dir/SS.spef
 
-puts "eco: routed database"
+puts "eco: $eco_input on its extracted wires"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -59,6 +78,135 @@ puts "eco: [llength $fill] fill cells taken out"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# ============================================================================
+# Slew on extracted wires
+# ============================================================================
+
+# repair_design in this session times the nets it changes on wire load
+# models, since no wire estimate is loaded, and it leaves a constant net
+# alone, so the first ECO on the corrected views left 28 pins over the slew
+# limit at SS and 40 at FF, scan enable nets among them. Here the pins over
+# 90% of the limit are found on the extracted wires with the scan enable's
+# case analysis lifted, and their drivers are repaired:
+# * a buffer or inverter becomes the next stronger one, which keeps its
+#   wires and their SPEF, in any round;
+# * the largest buffer gets a buffer for the farther half of its loads,
+#   placed at their centroid;
+# * any other driver (a gate, a register, a partition's output) gets a
+#   strong buffer beside its pin for the loads more than 10 um away. A
+#   buffer at the far loads' centroid behind such a driver left a long wire
+#   on the weak gate (up to 493 ps behind INVx4 gates in u_config, third
+#   ECO attempt on the corrected views).
+# A driver gets at most one buffer. Nets of new buffers carry no extracted
+# wires in this session; the hold pass repairs them on its own extraction.
+set slew_target_ps 288
+set stronger {
+  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx12f BUFx4f BUFx12f BUFx5 BUFx12f
+  BUFx6f BUFx12f BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24
+  BUFx16f BUFx24
+  INVx1 INVx3 INVx2 INVx5 INVx3 INVx6 INVx4 INVx8 INVx5 INVx11 INVx6 INVx11
+  INVx8 INVx13 INVx11 INVx13
+}
+set near_limit [ord::microns_to_dbu 10.0]
+proc slew_drivers {target_ps} {
+  set_max_transition $target_ps [current_design]
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition 320 [current_design]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  return $drivers
+}
+# Place of a pin, in DBU
+proc pin_place {pin} {
+  set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [$inst getLocation]
+}
+unset_case_analysis [get_ports scan_en]
+set slew_buffers 0
+set slew_resized 0
+set slew_buffered {}
+set slew_rounds [expr {$eco_pass eq "slew" ? 3 : 2}]
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  set drivers [slew_drivers $slew_target_ps]
+  puts "eco: slew round $round, [dict size $drivers] drivers over $slew_target_ps ps"
+  dict for {driver_name driver_pin} $drivers {
+    if {[dict exists $slew_buffered $driver_name]} continue
+    set cell  [get_cells -of_objects $driver_pin]
+    set inst  [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    lassign [split [string map {_ASAP7_75t_ |} $master_name] |] kind flavour
+    if {[dict exists $stronger $kind]} {
+      replace_cell $cell [dict get $stronger $kind]_ASAP7_75t_$flavour
+      incr slew_resized
+      puts "eco: $master_name [get_full_name $cell] -> [dict get $stronger $kind]_ASAP7_75t_$flavour"
+      continue
+    }
+    dict set slew_buffered $driver_name 1
+    set net [get_nets -of_objects $driver_pin]
+    lassign [pin_place $driver_pin] x0 y0
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_place $load] x y
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    if {[string match BUFx24* $master_name]} {
+      # The farther half, at its centroid
+      if {[llength $loads] < 4} continue
+      set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+      }
+      set count [llength $far]
+      set place_x [expr {$sum_x / $count}]
+      set place_y [expr {$sum_y / $count}]
+      set buffer_cell BUFx12f_ASAP7_75t_R
+    } else {
+      # The loads beyond 10 um, from beside the driver
+      set far {}
+      foreach entry $loads {
+        if {[lindex $entry 0] > $near_limit} {
+          lappend far $entry
+        }
+      }
+      if {[llength $far] == 0} continue
+      set place_x $x0
+      set place_y $y0
+      set buffer_cell BUFx16f_ASAP7_75t_R
+    }
+    insert_buffer -buffer_cell $buffer_cell -net $net \
+      -load_pins [lmap entry $far {lindex $entry 1}] \
+      -location [list [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y]] \
+      -buffer_name eco_${eco_pass}_$slew_buffers -net_name eco_${eco_pass}_net_$slew_buffers
+    puts "eco: $master_name [get_full_name $driver_pin]: [llength $far] of [llength $loads] loads behind eco_${eco_pass}_$slew_buffers ($buffer_cell)"
+    incr slew_buffers
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $slew_resized drivers made stronger, $slew_buffers buffers for far loads"
+report_check_types -max_slew -violators
+
 # A register that legalization took far from its leaf buffer gets a long
 # clock wire of its own (75 um and 71 ps of slew at TT in run r08). Such a
 # register moves to the leaf nearest to it, ahead of the hold repair.
@@ -69,6 +217,8 @@ foreach inst [$block getInsts] {
   }
 }
 set far_limit [ord::microns_to_dbu 30.0]
+set slow_sink_ps 50.0
+set slow_sinks {}
 set far_sinks {}
 foreach leaf $leaves {
   lassign [$leaf getLocation] leaf_x leaf_y
@@ -78,6 +228,15 @@ foreach leaf $leaves {
     lassign [$inst getLocation] x y
     if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
       lappend far_sinks $iterm
+      continue
+    }
+    # A sink on a slow branch of its leaf's routed net (71.6 ps at TT against
+    # 29 ps on the rest of the net, six registers of one leaf, first ECO on
+    # the corrected views) moves to another leaf
+    set clock_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$clock_pin ne "" && [get_property $clock_pin slew_max] > $slow_sink_ps} {
+      lappend far_sinks $iterm
+      dict set slow_sinks [$inst getName] 1
     }
   }
 }
@@ -86,7 +245,10 @@ foreach iterm $far_sinks {
   lassign [[$iterm getInst] getLocation] x y
   set nearest  ""
   set distance inf
+  set own_net [$iterm getNet]
+  set slow [dict exists $slow_sinks [[$iterm getInst] getName]]
   foreach leaf $leaves {
+    if {$slow && [[$leaf findITerm Y] getNet] eq $own_net} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set d [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$d < $distance} {
@@ -103,15 +265,22 @@ foreach iterm $far_sinks {
   puts "eco: [[$iterm getInst] getName] moves from [$old_net getName] to [$new_net getName]"
 }
 
-# repair_design leaves a constant net alone, so the scan enable tree is
-# repaired with its case analysis lifted
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 4
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 4
-set_case_analysis 0 [get_ports scan_en]
+# The stock repair_design is not run here: with no wire estimate loaded it
+# times on wire load models, and after the slew repair above it strung 178
+# BUFx2 repeaters 144 um apart on 120 nets (up to 745 ps of slew, second
+# ECO run on the corrected views). Slew is repaired above on the extracted
+# wires.
+# Hold is repaired in the hold pass only, on the extraction of the slew
+# pass's result, in both scan enable states
+if {$eco_pass eq "hold"} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 4
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 4
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Hold buffers at a port stand on the port itself, below the core's first
 # row: moved into the core, they join the south band's group as a buffer
@@ -143,7 +312,25 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-legalize_or_stop $top_build/5_5_eco_failed.odb
+# New and resized cells keep a site free on each side, so that a stronger
+# buffer next to an unchanged cell leaves that cell's pins an access point
+# (the detailed route stopped with DRT-1231 at a scan enable pin without it)
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  lappend padded $inst
+}
+if {[llength $padded]} {
+  set padded_cells {}
+  foreach inst $padded {
+    lappend padded_cells {*}[get_cells [$inst getName]]
+  }
+  set_placement_padding -instances $padded_cells -left 1 -right 1
+}
+puts "eco: [llength $padded] new or resized cells padded by one site"
+legalize_or_stop $top_build/5_5_eco_${eco_pass}_failed.odb
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -178,109 +365,110 @@ global_route -end_incremental
 # Route
 # ============================================================================
 
-# The fill goes back after the route, so that the router sees the cells
-# as they were routed
+# The router runs in a session of its own (eco_route.tcl), which reads the
+# legalized database written here, routes it, puts the fill back and writes
+# the stage's database. The router can stop with DRT-1231 on a pin of an
+# unchanged cell (the router's source raises it when none of a pin's access
+# points lies inside the box of the worker that holds the pin; that this is
+# the cause here was not traced): the second ECO attempt on the corrected views and
+# the first run of this slew pass both stopped so at
+# u_intake/credit_q[38]/SE in the third iteration, 5 um from the nearest
+# changed cell. This session then reads the pin from the router's log,
+# moves that cell by a few sites into free space in its row, routes its
+# nets again globally and starts a new router session, at most three times.
+# The router is not started again in one session: a second detailed_route
+# after the stop began from the stopped run's wires (18,683 violations
+# after its first iteration against 2,642).
+proc free_shift {inst} {
+  set block [ord::get_db_block]
+  set box   [$inst getBBox]
+  set site  [[[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R] getWidth]
+  set row_x_min 0
+  set row_x_max 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin]} {
+      set row_x_min [$row_box xMin]
+      set row_x_max [$row_box xMax]
+    }
+  }
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {[$other_box xMax] < [$box xMin] - 20 * $site || [$other_box xMin] > [$box xMax] + 20 * $site} continue
+    lappend taken [list [$other_box xMin] [$other_box xMax]]
+  }
+  foreach shift {5 -5 6 -6 4 -4 7 -7 3 -3 8 -8 10 -10} {
+    set x_low  [expr {[$box xMin] + $shift * $site}]
+    set x_high [expr {[$box xMax] + $shift * $site}]
+    if {$x_low < $row_x_min || $x_high > $row_x_max} continue
+    set free 1
+    foreach range $taken {
+      lassign $range left right
+      if {$x_low < $right && $x_high > $left} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [expr {$shift * $site}]
+    }
+  }
+  return ""
+}
+
+# Cells and fill as they were, for the fill step of the router's session
+asap7_restore_net_names $renamed_nets
+set state_file $top_build/5_5_eco_${eco_pass}_state.tcl
+set file [open $state_file w]
+puts $file [list set before $before]
+puts $file [list set fill $fill]
+close $file
 
 file mkdir $top_build/reports
-detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
-
-# ============================================================================
-# Fill
-# ============================================================================
-
-# Old fill back, except where a new, resized or moved cell stands now. The
-# gaps around changed cells are then filled site by site, since the filler
-# placer does not see fill that is put back.
-set db [ord::get_db]
-set windows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  set box [$inst getBBox]
-  lappend windows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] old_master old_location
-    set master [$db findMaster $old_master]
-    lassign $old_location x y
-    lappend windows [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+set placed_db $top_build/5_5_eco_${eco_pass}_placed.odb
+set route_tries 0
+file delete -force $eco_output
+while 1 {
+  incr route_tries
+  write_db $placed_db
+  set route_log [file rootname $eco_output]_route$route_tries.log
+  puts "eco: router session $route_tries, log $route_log"
+  set failed [catch {
+    exec env ECO_PLACED=$placed_db ECO_STATE=$state_file ECO_OUTPUT=$eco_output \
+      ECO_DRC=$top_build/reports/eco_${eco_pass}_drc.rpt \
+      openroad -exit -no_init -threads [ord::thread_count] flow/rcs_top/eco_route.tcl > $route_log 2>@1
+  } message]
+  if {!$failed && [file exists $eco_output]} break
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0 || $route_tries >= 4} {
+    error "eco: router session $route_tries stopped, see $route_log"
   }
-}
-set changed_windows $windows
-
-set restored 0
-set dropped  0
-foreach entry $fill {
-  lassign $entry name master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set x_high [expr {$x + [$master getWidth]}]
-  set y_high [expr {$y + [$master getHeight]}]
-  set clash 0
-  foreach window $changed_windows {
-    lassign $window left bottom right top
-    if {$x < $right && $x_high > $left && $y < $top && $y_high > $bottom} {
-      set clash 1
-      break
+  set pin_name [lindex $pins end]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell for pin $pin_name"
+  }
+  set shift [free_shift $inst]
+  if {$shift eq ""} {
+    error "eco: no free sites beside [$inst getName] for pin $pin_name"
+  }
+  global_route -start_incremental
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  if {$clash} {
-    lappend windows [list $x $y $x_high $y_high]
-    incr dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  global_route -end_incremental
+  puts "eco: router session $route_tries stopped at $pin_name; [$inst getName] moved by [ord::dbu_to_microns $shift] um"
 }
-puts "eco: $restored fill cells back in place, $dropped left out"
-
-# Cells by row, as x ranges
-set occupied {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set rows {}
-foreach row [$block getRows] {
-  dict set rows [lindex [$row getOrigin] 1] $row
-}
-set gap_master [$db findMaster FILLERxp5_ASAP7_75t_R]
-set site_width [$gap_master getWidth]
-set gap_cells 0
-foreach window $windows {
-  lassign $window left bottom right top
-  dict for {row_y row} $rows {
-    if {$row_y < $bottom || $row_y >= $top} continue
-    set row_x [lindex [$row getOrigin] 0]
-    set first [expr {$row_x + (($left - $row_x) / $site_width) * $site_width}]
-    for {set x $first} {$x < $right} {incr x $site_width} {
-      set free 1
-      if {[dict exists $occupied $row_y]} {
-        foreach range [dict get $occupied $row_y] {
-          lassign $range x_low x_high
-          if {$x < $x_high && $x + $site_width > $x_low} {
-            set free 0
-            break
-          }
-        }
-      }
-      if {!$free} continue
-      set inst [odb::dbInst_create $block $gap_master ECO_FILLER_$gap_cells]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x $row_y
-      $inst setPlacementStatus PLACED
-      dict lappend occupied $row_y [list $x [expr {$x + $site_width}]]
-      incr gap_cells
-    }
-  }
-}
-puts "eco: $gap_cells one-site fillers in the gaps"
-global_connect
-check_placement -verbose
-
-asap7_restore_net_names $renamed_nets
-write_db $top_build/5_5_eco.odb
+puts "eco: routed in router session $route_tries, $eco_output written"

@@ -4,7 +4,7 @@
 
 source flow/rcs_top/load.tcl
 
-read_db $top_build/5_5_eco.odb
+read_db $top_build/5_6_eco_hold.odb
 global_connect
 
 write_db  $top_build/6_final.odb

@@ -89,7 +89,7 @@ top-early-clocks: $(TOP_BUILD)/5_1_early.odb
 top-cts-repair:   $(TOP_BUILD)/5_2_cts_repair.odb
 top-global-route: $(TOP_BUILD)/5_3_global_route.odb
 top-route:        $(TOP_BUILD)/5_4_route.odb
-top-eco:          $(TOP_BUILD)/5_5_eco.odb
+top-eco:          $(TOP_BUILD)/5_6_eco_hold.odb
 top-final:        $(TOP_BUILD)/6_final.gds
 
 $(eval $(call top_stage,cts,5_1_cts,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/views.stamp,$(TOP_ROUTE_THREADS)))
@@ -97,10 +97,12 @@ $(eval $(call top_stage,early,5_1_early,$(TOP_BUILD)/5_1_cts.odb $(TOP_BUILD)/vi
 $(eval $(call top_stage,cts_repair,5_2_cts_repair,$(TOP_BUILD)/5_1_early.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,global_route,5_3_global_route,$(TOP_BUILD)/5_2_cts_repair.odb $(TOP_FLOW)/fences.tcl,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,detail_route,5_4_route,$(TOP_BUILD)/5_3_global_route.odb,$(TOP_ROUTE_THREADS)))
-# The ECO stage repairs slew and hold on extracted wires of the routed
-# database, and routes only the nets that it touched again
-$(eval $(call top_stage,eco,5_5_eco,$(TOP_BUILD)/5_4_route.odb $(TOP_FLOW)/fences.tcl flow/common/extract.tcl flow/common/names.tcl,$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_5_eco.odb))
+# The ECO stages repair slew (first) and hold (second) on extracted wires of
+# the routed database, and route only the nets that they touched again
+TOP_ECO_DEPS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/fences.tcl flow/common/extract.tcl flow/common/names.tcl
+$(eval $(call top_stage,eco_slew,5_5_eco_slew,$(TOP_BUILD)/5_4_route.odb $(TOP_ECO_DEPS),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco_hold,5_6_eco_hold,$(TOP_BUILD)/5_5_eco_slew.odb $(TOP_ECO_DEPS),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,final,6_final,$(TOP_BUILD)/5_6_eco_hold.odb))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 
