@@ -437,7 +437,7 @@ while 1 {
   set route_log [file rootname $eco_output]_route$route_tries.log
   puts "eco: router session $route_tries, log $route_log"
   set failed [catch {
-    exec env ECO_PLACED=$placed_db ECO_STATE=$state_file ECO_OUTPUT=$eco_output \
+    exec env ECO_PASS=$eco_pass ECO_PLACED=$placed_db ECO_STATE=$state_file ECO_OUTPUT=$eco_output \
       ECO_DRC=$top_build/reports/eco_${eco_pass}_drc.rpt \
       openroad -exit -no_init -threads [ord::thread_count] flow/rcs_top/eco_route.tcl > $route_log 2>@1
   } message]

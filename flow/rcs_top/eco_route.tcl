@@ -4,7 +4,9 @@
 
 # Started by eco.tcl with ECO_PLACED (the legalized database with global
 # routes for the changed nets), ECO_STATE (cells and fill before the ECO),
-# ECO_OUTPUT and ECO_DRC. Writes ECO_OUTPUT only when the route ends.
+# ECO_OUTPUT, ECO_DRC and ECO_PASS (slew or hold, for the names of new
+# fillers; the slew pass's fillers are fill for the hold pass). Writes
+# ECO_OUTPUT only when the route ends.
 source flow/common/asap7.tcl
 
 read_db $::env(ECO_PLACED)
@@ -18,6 +20,8 @@ set block [ord::get_db_block]
 # The fill goes back after the route, so that the router sees the cells
 # as they were routed
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+# The routed database before the fill step
+write_db [file rootname $::env(ECO_OUTPUT)]_routed.odb
 
 # ============================================================================
 # Fill
@@ -104,7 +108,10 @@ foreach window $windows {
         }
       }
       if {!$free} continue
-      set inst [odb::dbInst_create $block $gap_master ECO_FILLER_$gap_cells]
+      set inst [odb::dbInst_create $block $gap_master ECO_$::env(ECO_PASS)_FILLER_$gap_cells]
+      if {$inst eq "NULL"} {
+        error "eco: no filler ECO_$::env(ECO_PASS)_FILLER_$gap_cells"
+      }
       $inst setOrient [$row getOrient]
       $inst setLocation $x $row_y
       $inst setPlacementStatus PLACED
