@@ -28,6 +28,7 @@ r07    rcs_top     GDS, sign-off  +6.9      0       -2.7     0         0      56
 r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55,578      7,725 (cells)
 r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56,531      7,802 (cells)
 r10    rcs_top     ECO attempts   .         .       -1.5     .         .      .           .
+r11    rcs_top     GDS, sign-off  +19.1     0       +4.2     0         0      56,533      7,812 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -46,7 +47,9 @@ The records below give cause, fix and figures.
   partition signed off on the current RTL, top rebuilt, flat timing passes)
 * r10_top_eco_attempts.rst (three ECO attempts for the slew and clock slew
   misses, none signed off; make signoff from a clean checkout)
+* r11_top_signed_off.rst (ECO in a slew and a hold pass, router in its own
+  session; the top ends SIGNOFF PASS)
 
-For r05 to r09 the figures are sign-off's on extracted parasitics, the
+For r05 to r11 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

@@ -9,27 +9,29 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r09](runs/rcs_top_routed.png)
+![Routed top level, run r11](runs/rcs_top_routed.png)
 
 ## Status
 
-Both levels are routed to GDS at 1,111 ps with all 25 macros. The
-partition `rcs_quad` ends `SIGNOFF PASS` on the current RTL (run r09, the
-database of run r05). Its timing views are now written on the final
-extraction's SPEF; those of r05 lacked wire resistance and put the
-partition's leaves 40 to 50 ps early, which caused the flat hold misses of
-run r08. The top `rcs_top`, rebuilt on the corrected views (run r09), ends
-`SIGNOFF FAIL` with 28 checks passed: slack (+18.8 ps setup at SS, +2.8 ps
-hold at FF), levels, record, DRC, LVS, equivalence, drop and size pass;
-electrical (28 pins at SS and 40 at FF over the slew limit, scan enable
-nets) and clocks (six registers at 71.6 ps of clock slew at TT) fail and
-are listed in `signoff/pending`. Flat timing across both levels passes in
-every mode at SS and FF (runs/r09_views_corrected.rst). Three ECO attempts
-on that layout for the two misses did not sign off (the last cleared the
-clock slew but left nine slew misses and a 1.5 ps hold miss), and the flow
-keeps the ECO stage of r09 (runs/r10_top_eco_attempts.rst). `make signoff`
-from a clean checkout rebuilt the partition and the top of r09 with the
-same figures. The run records in runs/ give cause and next step.
+Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
+`SIGNOFF PASS`. The partition `rcs_quad` passes on the current RTL (run
+r09, the database of run r05). The top `rcs_top` passes with 30 checks
+(run r11): +19.1 ps setup at SS, +4.2 ps hold at FF in every mode, no pin
+over the slew limit (worst 286.4 ps), 28.9 ps of clock slew at TT, DRC 0,
+LVS, equivalence, drop 1.21% and size. Its routed ECO stage runs as two
+passes, slew and then hold on a new extraction, with the detailed router in
+a session of its own (runs/r11_top_signed_off.rst). Flat timing across both
+levels passes in every mode at SS and FF, and the own checks, scan shift and
+four-state simulations pass on that layout. The hold pass's router session
+of r11 was started again by hand after a filler-name fix in the stage, and
+`make signoff` from a clean checkout has not yet run on the two-pass ECO
+(it did on the flow of r09, runs/r10_top_eco_attempts.rst). Known
+weaknesses are listed in the run records: partition inputs at the far end
+of long top nets reach up to 897 ps of slew at SS, which sign-off's
+electrical check does not list, and the early clock stage leads two
+partitions by less than their insertion delay. The only open item in
+`signoff/pending` is the locked planned cell counts, which are twice the
+specification's estimates.
 
 ## RTL freeze
 
@@ -45,7 +47,7 @@ the figures below come from it; the partition's RTL is unchanged since
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +18.8 ps setup, +2.8 ps hold at FF in every mode (sign-off, partitions by their views); flat +18.8 ps setup, +0.8 ps hold at FF | runs r05, r09 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +19.1 ps setup, +4.2 ps hold at FF in every mode (sign-off, partitions by their views); flat +19.1 ps setup, +1.0 ps hold at FF | runs r05, r11 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
@@ -54,7 +56,7 @@ the figures below come from it; the partition's RTL is unchanged since
 | Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
 | SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
 | Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r09 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r11 |
 | Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
 | Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | `make check-rtl` |
@@ -75,7 +77,7 @@ Verilog, KLayout and Python 3.
 | `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check (about 20 minutes) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make quad-final quad-views` | the partition from RTL to GDS and its abstract, timing views and parasitics for the top (about 35 minutes on 8 threads) |
-| `make top-final` | the top from RTL to GDS, with the early clock stage and the routed ECO stage (about 2.5 hours on 8 threads, up to 22 GB) |
+| `make top-final` | the top from RTL to GDS, with the early clock stage and the two routed ECO passes (about 3 hours on 8 threads, up to 22 GB) |
 | `make -k signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `make own-checks` |
 | `make own-checks` | the floorplan check on both final databases, `scripts/check_results.py`, the gate-level simulations and flat timing |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in build/handoff, with checksums |
@@ -99,8 +101,8 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r08, r09) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r09): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (layout of run r09, as rebuilt from a clean checkout) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (layout of run r09, as rebuilt from a clean checkout) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r09): +18.8 ps setup at SS, +0.8 ps hold at FF |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r09, r11) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r11): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition: layout of r05 as rebuilt from a clean checkout, run r10; top: run r11) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition: layout of r05 as rebuilt from a clean checkout, run r10; top: run r11) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r11): +19.1 ps setup at SS, +1.0 ps hold at FF |
