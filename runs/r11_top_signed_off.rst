@@ -136,7 +136,16 @@ the partition's RTL, one in the top's). The DRC deck ran on
   the partition netlist in all four instances) and the four-state reset
   run: both PASS.
 
-7 Weaknesses found and left open
+7 Hand-off views
+================
+
+``make handoff`` ran on this layout, with the stages before the final
+databases and the partition's views taken as built (make's ``-o``): it
+wrote the top's LEF and Liberty at SS, FF and TT from the final database
+and its SPEF, and copied GDS, LEF, Liberty, netlist, SPEF and SDC of both
+levels to build/handoff with their checksums.
+
+8 Weaknesses found and left open
 ================================
 
 * Partition inputs at the far end of long top nets see high slew. In an

@@ -17,13 +17,13 @@ Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
 `SIGNOFF PASS`. The partition `rcs_quad` passes on the current RTL (run
 r09, the database of run r05). The top `rcs_top` passes with 30 checks
 (run r11): +19.1 ps setup at SS, +4.2 ps hold at FF in every mode, no pin
-over the slew limit (worst 286.4 ps), 28.9 ps of clock slew at TT, DRC 0,
+over the slew limit in sign-off's electrical check (worst 286.4 ps), 28.9 ps of clock slew at TT, DRC 0,
 LVS, equivalence, drop 1.21% and size. Its routed ECO stage runs as two
 passes, slew and then hold on a new extraction, with the detailed router in
 a session of its own (runs/r11_top_signed_off.rst). Flat timing across both
 levels passes in every mode at SS and FF, and the own checks, scan shift and
-four-state simulations pass on that layout. The hold pass's router session
-of r11 was started again by hand after a filler-name fix in the stage, and
+four-state simulations pass on that layout, and `make handoff` wrote the
+hand-off views from it. The hold pass's router session of r11 was started again by hand after a filler-name fix in the stage, and
 `make signoff` from a clean checkout has not yet run on the two-pass ECO
 (it did on the flow of r09, runs/r10_top_eco_attempts.rst). Known
 weaknesses are listed in the run records: partition inputs at the far end
