@@ -116,6 +116,9 @@ IR drop VDD / VSS      1.21 / 1.11 %          1.21 / 1.11 %
 DRC (judged rules)     0                      0
 =====================  =====================  ==========================
 
+A second full run on the same layout, with ``--record``, ended SIGNOFF
+PASS with the same figures and wrote them to runs/signoff.csv.
+
 The mutants check passed with four survivors listed by the run (three in
 the partition's RTL, one in the top's). The DRC deck ran on
 203 of the die's 1,012 windows, as the check samples them.
