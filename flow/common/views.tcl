@@ -78,3 +78,38 @@ write_timing_model \
   -library_name [$block getName]_$::env(VIEW_CORNER) \
   -cell_name    [$block getName] \
   $::env(VIEW_LIB)
+
+# The model carries no slew limit of its own, so a top net could bring any
+# slew to the block's inputs unseen by repair and by the electrical check
+# (up to 897 ps at SS on rcs_top run r11). Each input pin gets the kit's
+# default_max_transition of this corner, the limit of the cells behind it.
+set kit_lib [lindex [asap7_liberty $::env(VIEW_CORNER) RVT] 1]
+set limit ""
+foreach line [split [exec gzip -dc $kit_lib] "\n"] {
+  if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)\s*;} $line -> limit]} {
+    break
+  }
+}
+if {$limit eq ""} {
+  error "views.tcl: no default_max_transition in $kit_lib"
+}
+set file [open $::env(VIEW_LIB) r]
+set text [read $file]
+close $file
+set count 0
+set lines {}
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[regexp {^(\s*)direction : input;$} $line -> indent]} {
+    lappend lines "${indent}max_transition : $limit;"
+    incr count
+  }
+}
+if {$count == 0} {
+  error "views.tcl: no input pin in $::env(VIEW_LIB)"
+}
+set file [open $::env(VIEW_LIB) w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "views.tcl: max_transition $limit on $count input pins"
+

@@ -117,8 +117,19 @@ proc slew_drivers {target_ps} {
   set drivers {}
   foreach line [split $report "\n"] {
     if {![string match "*VIOLATED*" $line]} continue
-    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] [lindex $line 0]]]
-    if {$pin eq ""} continue
+    # A partition's bus pin is found by its plain name, a flat cell's pin
+    # (an instance name with brackets) by the escaped one
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    }
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: slew report names pin $name, which the session does not find"
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
