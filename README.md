@@ -26,10 +26,15 @@ four-state simulations pass on that layout, and `make handoff` wrote the
 hand-off views from it. The hold pass's router session of r11 was started again by hand after a filler-name fix in the stage, and
 `make signoff` from a clean checkout has not yet run on the two-pass ECO
 (it did on the flow of r09, runs/r10_top_eco_attempts.rst). Known
-weaknesses are listed in the run records: partition inputs at the far end
-of long top nets reach up to 897 ps of slew at SS, which sign-off's
-electrical check does not list, and the early clock stage leads two
-partitions by less than their insertion delay. The only open item in
+weaknesses are listed in the run records. The early clock stage leads two
+partitions by less than their insertion delay. Partition inputs at the far
+end of long top nets reach up to 894 ps of slew at SS in the r11 layout:
+the partition's timing views then carried no slew limit on their input
+pins, so neither the top's placement repair nor sign-off's electrical check
+saw these pins. Since commit 2a7dfe4 the views carry the kit's 320 ps limit
+on every input pin; read with those views, the r11 layout has 214
+partition input pins over the limit, so its SIGNOFF PASS stands only for
+the views it was run with, and the top is being rebuilt on the new views. The only open item in
 `signoff/pending` is the locked planned cell counts, which are twice the
 specification's estimates.
 
