@@ -325,14 +325,25 @@ foreach inst [$block getInsts] {
 }
 # New and resized cells keep a site free on each side, so that a stronger
 # buffer next to an unchanged cell leaves that cell's pins an access point
-# (the detailed route stopped with DRT-1231 at a scan enable pin without it)
+# (the detailed route stopped with DRT-1231 at a scan enable pin without it).
+# A cell in a fence's group gets no padding: the legalizer's group placement
+# checks padding against the filler nodes that it lays outside the region,
+# which have no master, and ended with a segmentation fault (hold pass of the
+# clean-checkout build of commit 2a7dfe4, 138 new cells in the groups). Such
+# a cell's pin access is left to the router session's DRT-1231 handling.
 set padded {}
+set unpadded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  if {[$inst getGroup] ne "NULL"} {
+    incr unpadded
+    continue
+  }
   lappend padded $inst
 }
+puts "eco: $unpadded new or resized cells in a fence's group, not padded"
 if {[llength $padded]} {
   set padded_cells {}
   foreach inst $padded {
