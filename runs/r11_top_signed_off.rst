@@ -162,7 +162,13 @@ levels to build/handoff with their checksums.
   traced. The partition's timing views are thus read beyond the input slew
   they were characterized for, which was not checked either. The fix
   belongs in the top's placement repair (repeaters on the partition buses),
-  before the route.
+  before the route. Traced after this run (record r12): the partition's
+  timing views carried no slew limit on their input pins, and the top's
+  SDC sets none design-wide, so neither the placement repair nor the
+  electrical check had a limit to judge these pins by. With the limit in
+  the views (commit 2a7dfe4), sign-off's electrical check fails on this
+  layout with 214 pins over at SS, so this run's SIGNOFF PASS holds only
+  for the views it was run with.
 * The early clock stage still leads partitions 0 and 3 by less than their
   insertion delay (r09), paid in hold buffers.
 * The ECO's DRT-1231 handling moves an unchanged cell; it does not remove
