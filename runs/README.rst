@@ -29,6 +29,7 @@ r08    rcs_top     GDS, sign-off  +22.1     0       +1.8     0         0      55
 r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56,531      7,802 (cells)
 r10    rcs_top     ECO attempts   .         .       -1.5     .         .      .           .
 r11    rcs_top     GDS, sign-off  +19.1     0       +4.2     0         0      56,533      7,812 (cells)
+r12    rcs_top     clean build    +4.9      0       +4.0     0         0      57,085      7,858 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -49,7 +50,9 @@ The records below give cause, fix and figures.
   misses, none signed off; make signoff from a clean checkout)
 * r11_top_signed_off.rst (ECO in a slew and a hold pass, router in its own
   session; the top ends SIGNOFF PASS)
+* r12_clean_checkout.rst (input slew limit in the partition's views; both
+  levels rebuilt by make signoff from a clean checkout, both SIGNOFF PASS)
 
-For r05 to r11 the figures are sign-off's on extracted parasitics, the
+For r05 to r12 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

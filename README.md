@@ -9,32 +9,35 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r11](runs/rcs_top_routed.png)
+![Routed top level, run r12](runs/rcs_top_routed.png)
 
 ## Status
 
 Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
-`SIGNOFF PASS`. The partition `rcs_quad` passes on the current RTL (run
-r09, the database of run r05). The top `rcs_top` passes with 30 checks
-(run r11): +19.1 ps setup at SS, +4.2 ps hold at FF in every mode, no pin
-over the slew limit in sign-off's electrical check (worst 286.4 ps), 28.9 ps of clock slew at TT, DRC 0,
-LVS, equivalence, drop 1.21% and size. Its routed ECO stage runs as two
-passes, slew and then hold on a new extraction, with the detailed router in
-a session of its own (runs/r11_top_signed_off.rst). Flat timing across both
-levels passes in every mode at SS and FF, and the own checks, scan shift and
-four-state simulations pass on that layout, and `make handoff` wrote the
-hand-off views from it. The hold pass's router session of r11 was started again by hand after a filler-name fix in the stage, and
-`make signoff` from a clean checkout has not yet run on the two-pass ECO
-(it did on the flow of r09, runs/r10_top_eco_attempts.rst). Known
-weaknesses are listed in the run records. The early clock stage leads two
-partitions by less than their insertion delay. Partition inputs at the far
-end of long top nets reach up to 894 ps of slew at SS in the r11 layout:
-the partition's timing views then carried no slew limit on their input
-pins, so neither the top's placement repair nor sign-off's electrical check
-saw these pins. Since commit 2a7dfe4 the views carry the kit's 320 ps limit
-on every input pin; read with those views, the r11 layout has 214
-partition input pins over the limit, so its SIGNOFF PASS stands only for
-the views it was run with, and the top is being rebuilt on the new views. The only open item in
+`SIGNOFF PASS` in a build from a clean checkout (run r12,
+runs/r12_clean_checkout.rst): `make signoff` rebuilt the partition and the
+top from an empty build folder, signed off each, and ran the own checks.
+The partition `rcs_quad` passes with 27 checks and the figures of run r05.
+The top `rcs_top` passes with 29 checks (the lock check has nothing to
+compare outside the project's own folder): +4.9 ps setup at SS, +4.0 ps
+hold at FF in every mode, no pin over the slew limit (worst 294.6 ps, the
+partitions' input pins included), 41.3 ps of clock slew at TT, DRC 0, LVS,
+equivalence, drop 1.21% VDD and 1.11% VSS, and size. Of the own checks,
+flat timing fails: 3.2 ps of hold on 16 endpoints in the shift mode at FF,
+where sign-off, timing the partitions by their views, reads +4.0 ps; the
+other own checks pass.
+
+Run r12 is the first in which the partition's timing views carry a slew
+limit on their input pins (the kit's 320 ps, commit 2a7dfe4). Before it,
+no limit applied to those pins, and the r11 layout, signed off without it,
+has 214 partition input pins over 320 ps at SS (worst 894 ps) when read
+with the new views; the top's placement repair now buffers those nets.
+The build needed one flow fix on the way (commit 167d3bd, a legalizer
+crash with padding on cells in a fence's group); the run record says which
+stage ran on which commit. Known weaknesses are listed in the run records:
+the early clock stage leads two partitions by less than their insertion
+delay, the ECO's DRT-1231 handling moves a cell rather than removing the
+router's cause, and four mutants survive the benches. The only open item in
 `signoff/pending` is the locked planned cell counts, which are twice the
 specification's estimates.
 
@@ -52,7 +55,7 @@ the figures below come from it; the partition's RTL is unchanged since
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +19.1 ps setup, +4.2 ps hold at FF in every mode (sign-off, partitions by their views); flat +19.1 ps setup, +1.0 ps hold at FF | runs r05, r11 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +4.9 ps setup, +4.0 ps hold at FF in every mode (sign-off, partitions by their views); flat +4.9 ps setup, hold -3.2 ps in shift at FF (miss), +0.1 ps in func and bist | runs r05, r12 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
@@ -61,7 +64,7 @@ the figures below come from it; the partition's RTL is unchanged since
 | Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
 | SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
 | Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r11 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r12 |
 | Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
 | Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | `make check-rtl` |
@@ -106,8 +109,8 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r09, r11) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r11): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition: layout of r05 as rebuilt from a clean checkout, run r10; top: run r11) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition: layout of r05 as rebuilt from a clean checkout, run r10; top: run r11) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r11): +19.1 ps setup at SS, +1.0 ps hold at FF |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r12) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r12): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.112% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r12, clean-checkout build) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r12, clean-checkout build) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | **FAIL** (run r12): hold -3.2 ps on 16 endpoints in the shift mode at FF (port `chan_done_data[188]` to `u_quad0/u_done/event_q[188]`), +0.1 ps in func and bist at FF, +4.9 ps setup at SS; listed as a miss in runs/r12_clean_checkout.rst. Run r11 passed (+19.1 ps setup, +1.0 ps hold) |
