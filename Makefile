@@ -12,6 +12,12 @@ SIGNOFF_JOBS ?= 8
 .PHONY: all
 all: quad-place top-place
 
+# Clock transition at a block's clock pin for its timing views, in ps at the
+# slow, typical and fast corners: the top's tree delivered at most 17.2 ps at
+# SS and 10.2 ps at FF to the partitions' clock pins in run r12, read with
+# the partition views in OpenSTA; TT was not read and is put between them
+view_clock_slew = $(if $(filter slow,$(1)),18,$(if $(filter fast,$(1)),11,14))
+
 include flow/rcs_quad/rules.mk
 include flow/rcs_top/rules.mk
 

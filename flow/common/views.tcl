@@ -65,6 +65,21 @@ if {$routed} {
 # The model counts from the clock port, so no source latency is added
 set_clock_latency -source 0 [all_clocks]
 
+# The clock pin gets the transition that the top delivers to it, since the
+# SDC's driving cell is left out for the views. With none, the partition's
+# first clock buffer was timed on a sharp edge, and its register latency and
+# hold constraints came out early: at FF, 1.8 ps for the 10 ps that the top
+# of run r12 delivered, and 4.4 ps for 29 ps. The make file gives the
+# figure of each corner.
+if {![info exists ::env(VIEW_CLOCK_SLEW)]} {
+  error "views.tcl: a timing model needs VIEW_CLOCK_SLEW, the clock pin's transition in ps"
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports [get_full_name $source]]
+  }
+}
+
 # The top clocks the block's clock pin early by its mean register arrival
 if {[info exists ::env(VIEW_LATENCY)]} {
   set file [open $::env(VIEW_LATENCY) w]
@@ -74,10 +89,125 @@ if {[info exists ::env(VIEW_LATENCY)]} {
   }
   close $file
 }
+# ============================================================================
+# On-chip variation in the check arcs
+# ============================================================================
+
+# write_timing_model sets the SDC's timing derates aside while it times the
+# block (OpenSTA 3.1, MakeTimingModel::saveSdc), so every setup and hold
+# constraint of the model is nominal. At the top the derates act on the
+# model's delay arcs but not on its check arcs: a hold constraint lacks 5%
+# of the partition's clock latency and 5% of its input path, about 10 ps at
+# FF, and the top's sign-off read hold at u_quad0/chan_done_data[188] in
+# shift mode 9.4 ps better than flat timing did (run r12).
+#
+# So each input's constraints are found here as the model finds them, worst
+# over the register checks that the input reaches, once with the derates and
+# once without. The nominal figures must equal the model's, which shows that
+# the two searches agree; the derated ones then replace them in the view.
+set view_clocks [all_clocks]
+set view_clock_ports {}
+foreach clock $view_clocks {
+  foreach source [get_property $clock sources] {
+    lappend view_clock_ports [get_full_name $source]
+  }
+}
+set view_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $view_clock_ports} continue
+  lappend view_inputs $port
+}
+unset_input_delay  $view_inputs
+unset_output_delay [all_outputs]
+foreach clock $view_clocks {
+  set_input_delay 0 -clock $clock $view_inputs
+}
+
+proc view_check_margins {inputs} {
+  set margins [dict create]
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach {min_max role} {min hold max setup} {
+        set best ""
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $min_max \
+                       -group_path_count 1 -endpoint_path_count 1] {
+          if {![$end is_check] || [$end is_output_delay]} continue
+          set path  [$end path]
+          # The API gives seconds; the Liberty's unit is the user's
+          set data  [sta::time_sta_ui [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]]
+          set clock [sta::time_sta_ui [$end target_clk_delay]]
+          set check [sta::time_sta_ui [$end margin]]
+          set value [expr {$role eq "hold" ? $clock - $data + $check : $data - $clock + $check}]
+          if {$best eq "" || $value > $best} {
+            set best $value
+          }
+        }
+        if {$best ne ""} {
+          dict set margins $name $role $rf $best
+        }
+      }
+    }
+  }
+  return $margins
+}
+set derated_margins [view_check_margins $view_inputs]
+unset_timing_derate
+set nominal_margins [view_check_margins $view_inputs]
+
 write_timing_model \
   -library_name [$block getName]_$::env(VIEW_CORNER) \
   -cell_name    [$block getName] \
   $::env(VIEW_LIB)
+
+# Each check arc of the model: its nominal figure is compared and its
+# derated one written in
+set file [open $::env(VIEW_LIB) r]
+set text [read $file]
+close $file
+set pin ""
+set role ""
+set rf ""
+set lines {}
+set replaced 0
+set largest_change 0.0
+set mismatches {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+    set role ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(hold|setup)_rising\s*;} $line -> role]} {
+  } elseif {[regexp {^\s*timing_type\s*:} $line]} {
+    set role ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+  } elseif {$role ne "" && [regexp {^(\s*)values\("\s*(-?[0-9.eE+-]+)\s*"\);\s*$} $line -> indent model]} {
+    if {![dict exists $nominal_margins $pin $role $rf] || ![dict exists $derated_margins $pin $role $rf]} {
+      lappend mismatches "$pin $role $rf: the model has $model, the search found no check"
+    } else {
+      set nominal [dict get $nominal_margins $pin $role $rf]
+      set derated [dict get $derated_margins $pin $role $rf]
+      if {abs($nominal - $model) > 0.05} {
+        lappend mismatches [format "%s %s %s: model %.3f, nominal search %.3f" $pin $role $rf $model $nominal]
+      }
+      set line [format {%svalues("%.5f");} $indent $derated]
+      set largest_change [expr {max($largest_change, $derated - $model)}]
+      incr replaced
+    }
+  }
+  lappend lines $line
+}
+if {[llength $mismatches]} {
+  foreach mismatch [lrange $mismatches 0 19] {
+    puts "views.tcl: $mismatch"
+  }
+  error "views.tcl: [llength $mismatches] check arcs differ between the model and the search"
+}
+if {$replaced == 0} {
+  error "views.tcl: no check arc in $::env(VIEW_LIB)"
+}
+set file [open $::env(VIEW_LIB) w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts [format "views.tcl: %d check arcs derated, largest change %.1f ps" $replaced $largest_change]
 
 # The model carries no slew limit of its own, so a top net could bring any
 # slew to the block's inputs unseen by repair and by the electrical check
