@@ -12,7 +12,8 @@ Smolikas-RCS interface specification
 Every port of both levels is synchronous to ``core_clk`` in the func and bist
 modes. A transfer on a valid/ready pair takes place at a rising edge at which
 both signals are high at the pins. The sender of a valid/ready pair holds its
-valid and data stable until the transfer. A pulse port (``chan_desc_valid``,
+valid and data stable until the transfer. It raises valid without waiting for
+ready, and a receiver may wait for valid before it raises ready. A pulse port (``chan_desc_valid``,
 ``lane_req_valid``, ``disp_valid``, ``credit_valid``, ``retire_valid``) carries
 one item in each cycle in which it is high and has no ready. Its receiver must
 always take it.
@@ -249,7 +250,8 @@ accepted when it transfers. A done event names a die that the partition
 tracks as busy with the same reorder tag, or it is dropped and counted in the
 partition's ``cfg_drop_count``. Events from the four channels of a partition
 may be accepted in one cycle. They are forwarded to the top one per cycle, in
-round-robin order of the channels.
+round-robin order of the channels. While the top takes a completion in every
+cycle, a done event waits at most 8 cycles for ``chan_done_ready``.
 
 8 Ordering where requests meet
 ==============================
@@ -323,7 +325,8 @@ eligibility, or just after a lane request changes a lane's slot, may be taken
 as not matching. The lane checks the key tag of every request. Inside a die the selector takes the oldest read if the die is
 aged, else the oldest read that matches either lane, else the oldest read.
 Between the idle dies with an eligible read it takes an aged die first, then a
-die whose choice matches a lane, then any die, each by round-robin. A matching
+die whose choice matches a lane, then any die, each by round-robin starting at
+the die after the one served last. A matching
 read goes to the lane it matches (lane 0 if both), any other read to the lane
 named by a round-robin pointer.
 

@@ -335,10 +335,11 @@ takes the reset in the same cycle, but data registers without reset, such as
 the wrapper address and read-data registers, keep loading from their inputs.
 Holding the reset for longer than the deepest pipeline leaves no word from
 before the reset in any stage, so no control output is unknown in the
-four-state simulation and every handshake is idle when reset ends. Data
-outputs that load only with a transfer (``chan_desc_data``,
-``lane_req_data`` and ``cpl_data``) stay unknown until their first one,
-while their valid outputs are low. The deepest paths are listed below.
+four-state simulation and every handshake is idle when reset ends. The data
+outputs ``chan_desc_data``, ``lane_req_data`` and ``cpl_data`` are defined
+only while their valid outputs are high. They can stay unknown after reset,
+and they change while valid is low (``chan_desc_data`` on every bank read,
+refills included, ``lane_req_data`` in every cycle). The deepest paths are listed below.
 
 =============================================  ===========  ===================
 Path                                           Depth        Covered by 16

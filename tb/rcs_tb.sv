@@ -119,6 +119,11 @@ module rcs_tb;
   // Run state
   // ==========================================================================
 
+  // A partition forwards one completion per cycle in round-robin order, so
+  // while the top takes each one, a done event waits at most for the other
+  // three channels and the ready register
+  localparam int unsigned DONE_WAIT_LIMIT = 8;
+
   string       test_name;
   int unsigned seed;
   int unsigned rng;
@@ -149,6 +154,7 @@ module rcs_tb;
   int unsigned  gen_main_tag_pct;
   int unsigned  cpl_ready_pct;
   bit           cpl_force_low;
+  bit           cpl_on_offer;
 
   // Configuration read expectations, in send order and in accept order
   bit           cfg_send_auto  [$];
@@ -254,6 +260,13 @@ module rcs_tb;
   bit           last_desc_lane [16];
   bit           lane_log_on;
   int unsigned  lane_log [$];
+
+  // Round robin between dies and done event waits
+  int unsigned  die_pointer [16];
+  logic [7:0]   rr_expect [16];
+  int unsigned  rr_checks;
+  int unsigned  done_wait [16];
+  int unsigned  done_wait_max [16];
 
   // ==========================================================================
   // Helpers
@@ -416,6 +429,8 @@ module rcs_tb;
     for (int c = 0; c < 16; c++) begin
       lane_wait[c]     = 0;
       latency_armed[c] = 0;
+      die_pointer[c]   = 0;
+      rr_expect[c]     = 0;
     end
     lane_expect.delete();
     for (int l = 0; l < 8; l++) begin
@@ -463,7 +478,7 @@ module rcs_tb;
     end
     host_req_valid = host_holding;
     host_req_data  = host_holding ? host_word : {random32(), random32(), random32(), random32()};
-    host_cpl_ready = !cpl_force_low && chance_pct(cpl_ready_pct);
+    host_cpl_ready = !cpl_force_low && (!cpl_on_offer || host_cpl_valid) && chance_pct(cpl_ready_pct);
   end
 
   // ==========================================================================
@@ -621,6 +636,23 @@ module rcs_tb;
     end
     r_bypass[entry] = die_bypass[die_index];
     last_desc_lane[channel] = lane_bit;
+
+    // Round robin between the dies of the channel
+    if (rr_expect[channel] != 0) begin
+      int unsigned expected_die;
+      expected_die = die_pointer[channel];
+      while (!rr_expect[channel][expected_die]) begin
+        expected_die = (expected_die + 1) % 8;
+      end
+      rr_checks = rr_checks + 1;
+      if (die != expected_die) begin
+        fail($sformatf("channel %0d issued die %0d, round robin from die %0d over dies 0x%02h gives die %0d",
+                       channel, die, die_pointer[channel], rr_expect[channel], expected_die));
+      end
+      rr_expect[channel][die] = 0;
+    end
+    die_pointer[channel] = (die + 1) % 8;
+
     if (die_exact[die_index] && position >= 0) begin
       check_choice(channel, die_index, entry);
     end
@@ -991,6 +1023,14 @@ module rcs_tb;
         if (chan_done_valid[c] && chan_done_ready[c]) begin
           check_done(c, chan_done_data[c*DONE_BITS +: DONE_BITS]);
         end
+        if (chan_done_valid[c] && !chan_done_ready[c]) begin
+          done_wait[c] = done_wait[c] + 1;
+          if (done_wait[c] > done_wait_max[c]) begin
+            done_wait_max[c] = done_wait[c];
+          end
+        end else begin
+          done_wait[c] = 0;
+        end
       end
 
       // Completion link, held stable until it transfers
@@ -1270,6 +1310,7 @@ module rcs_tb;
     host_gap_pct     = 0;
     cpl_ready_pct    = 100;
     cpl_force_low    = 0;
+    cpl_on_offer     = 0;
     gen_on           = 0;
     gen_rate_pct     = 100;
     gen_queue_min    = 0;
@@ -1523,6 +1564,62 @@ module rcs_tb;
     end
     wait_quiet();
     print_latency();
+
+    // Full overflow list with its refill held back by bank writes. The other
+    // dies of the channel are kept busy, so their reads only write the bank,
+    // and the die's next read arrives while its refill still waits.
+    chan_latency_min = 10;
+    chan_latency_max = 14;
+    for (int c = 0; c < 16; c++) begin
+      int unsigned base;
+      int unsigned others [7];
+      die = (c + 1) % 8;
+      for (int k = 0; k < 7; k++) begin
+        others[k] = (die + 1 + k) % 8;
+      end
+      wait_quiet();
+
+      // Other dies busy with done events held in the channel
+      base = accept_count[13];
+      for (int k = 0; k < 7; k++) begin
+        hold_rtag[{4'd13, 7'(base + k)}] = 1;
+        send_read(13, gen_tags[0], c, others[k]);
+      end
+      wait_host_empty();
+      wait_cycles(40);
+
+      // Sixteen reads fill the window and the overflow list
+      chan_force_low[c] = 1;
+      for (int k = 0; k < 16; k++) begin
+        send_read(pick(0, 12), gen_tags[k % 2], c, die);
+      end
+      wait_host_empty();
+      wait_cycles(20);
+
+      // Writes to the bank in every cycle but one, which takes the issue read
+      count_before = accepted;
+      for (int k = 0; k < 20; k++) begin
+        send_read(pick(0, 12), gen_tags[0], c, others[k % 7]);
+      end
+      cfg_write(REG_AGE_LIMIT, age_limit_model);
+      for (int k = 0; k < 12; k++) begin
+        send_read(pick(0, 12), gen_tags[0], c, others[k % 7]);
+      end
+      send_read(pick(0, 12), gen_tags[1], c, die);
+      for (int k = 0; k < 10; k++) begin
+        send_read(pick(0, 12), gen_tags[0], c, others[k % 7]);
+      end
+      while (accepted - count_before < 10) begin
+        tick();
+      end
+      chan_force_low[c] = 0;
+      wait_host_empty();
+      wait_cycles(40);
+      for (int k = 0; k < 7; k++) begin
+        hold_rtag[{4'd13, 7'(base + k)}] = 0;
+      end
+      wait_quiet();
+    end
   endtask
 
   // R4 intake, slot map buckets and 64 pinned slots
@@ -1735,6 +1832,46 @@ module rcs_tb;
     end
     cpl_force_low = 0;
     wait_quiet();
+
+    // Done events of three channels of a partition at once. The host link
+    // is stalled, so no drain read holds back the partition's completions.
+    for (int p = 0; p < 4; p++) begin
+      wait_quiet();
+      base = accept_count[6];
+      for (int k = 0; k < 24; k++) begin
+        hold_rtag[{4'd6, 7'(base + k)}] = 1;
+        send_read(6, gen_tags[k % 8], p * 4 + k / 8, k % 8);
+      end
+      wait_host_empty();
+      wait_cycles(120);
+      cpl_force_low = 1;
+      for (int c = 0; c < 16; c++) begin
+        done_wait_max[c] = 0;
+      end
+      for (int k = 0; k < 24; k++) begin
+        hold_rtag[{4'd6, 7'(base + k)}] = 0;
+      end
+      wait_cycles(100);
+      $display("done events together: partition %0d, longest waits %0d %0d %0d cycles", p,
+               done_wait_max[p * 4], done_wait_max[p * 4 + 1], done_wait_max[p * 4 + 2]);
+      for (int c = p * 4; c < p * 4 + 3; c++) begin
+        if (done_wait_max[c] > DONE_WAIT_LIMIT) begin
+          fail($sformatf("channel %0d done event waited %0d cycles for chan_done_ready while its partition forwards one per cycle",
+                         c, done_wait_max[c]));
+        end
+      end
+      cpl_force_low = 0;
+      wait_quiet();
+    end
+
+    // Host raises host_cpl_ready only while a word is on offer
+    cpl_on_offer = 1;
+    for (int i = 0; i < 48; i++) begin
+      send_read(7 + i % 3, gen_tags[i % 8], i % 16, (i / 16) % 8);
+    end
+    cfg_read(REG_ID);
+    wait_quiet(3000);
+    cpl_on_offer = 0;
   endtask
 
   // R6 and resets alone, mid-traffic, back to back
@@ -2000,6 +2137,7 @@ module rcs_tb;
     bit          saturated;
     int unsigned tries;
     int unsigned lane_trials;
+    int unsigned copy_trials;
     max_cycles = 120000;
     lane_trials = 0;
     set_tags(8);
@@ -2031,6 +2169,15 @@ module rcs_tb;
     limits    = '{8, 2};
     pattern_b = '{0, 1, 0, 1, 0, 1, 1, 1, 0, 0};
     foreach (limits[n]) begin
+      // A trial takes eight new slots and a pass 256, so eight more
+      // allocations give each trial of the second pass the other value of
+      // slot bit 3
+      if (n == 1) begin
+        for (int i = 0; i < 8; i++) begin
+          send_read(i, fresh_tag(), i, 0);
+        end
+        wait_quiet();
+      end
       cfg_write(REG_AGE_LIMIT, limits[n]);
       for (int k = 0; k < 4; k++) begin
         for (int d = 0; d < 8; d++) begin
@@ -2160,6 +2307,45 @@ module rcs_tb;
       fail("lane round robin never compared");
     end
 
+    // Lane slot register copies of channels 1 to 3. A read goes to lane l,
+    // then a read of channel 0 to the other lane, so the read data of bank 0
+    // holds a slot that lane l does not. The lane l tag must still match.
+    copy_trials = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 1; k < 4; k++) begin
+        for (int l = 0; l < 2; l++) begin
+          helper  = p * 4 + k % 3 + 1;
+          channel = p * 4 + k;
+          tries   = 0;
+          do begin
+            wait_quiet();
+            tag_t = fresh_tag();
+            send_read(p, tag_t, helper, 7);
+            wait_quiet();
+            tries = tries + 1;
+          end while (last_desc_lane[helper] != l && tries < 4);
+          send_read(p, fresh_tag(), p * 4, 7);
+          wait_quiet();
+          if (last_desc_lane[helper] == l && last_desc_lane[p * 4] != l) begin
+            copy_trials = copy_trials + 1;
+            chan_force_low[channel] = 1;
+            send_read(p, fresh_tag(), channel, (k + l) % 8);
+            send_read(p, tag_t, channel, (k + l) % 8);
+            wait_host_empty();
+            wait_cycles(20);
+            die_exact[channel * 8 + (k + l) % 8] = 1;
+            chan_force_low[channel] = 0;
+            wait_quiet();
+            die_exact[channel * 8 + (k + l) % 8] = 0;
+          end
+        end
+      end
+    end
+    $display("order: lane slot register copies compared in %0d of 24 trials", copy_trials);
+    if (copy_trials < 12) begin
+      fail($sformatf("lane slot register copies compared in only %0d trials", copy_trials));
+    end
+
     // Every die takes its 16 reads again after mixed traffic
     set_tags(24);
     chan_latency_min = 2;
@@ -2200,6 +2386,41 @@ module rcs_tb;
         chan_force_low[half * 8 + c] = 0;
       end
       wait_quiet();
+    end
+
+    // Idle dies of each channel take turns in round-robin order. The dies
+    // of a partition share one key tag, so they all match or all miss.
+    for (int round = 0; round < 4; round++) begin
+      logic [7:0]  dies [16];
+      logic [15:0] tag_p [4];
+      wait_quiet();
+      for (int c = 0; c < 16; c++) begin
+        chan_force_low[c] = 1;
+        dies[c] = round == 0 ? 8'hFF : 8'(random32()) | (8'h1 << (random32() % 8));
+      end
+      for (int p = 0; p < 4; p++) begin
+        tag_p[p] = fresh_tag();
+      end
+      for (int k = 0; k < 8; k++) begin
+        for (int c = 0; c < 16; c++) begin
+          int unsigned die;
+          die = (k * 5 + c + round) % 8;
+          if (dies[c][die]) begin
+            send_read((c + k) % 15, tag_p[c / 4], c, die);
+          end
+        end
+      end
+      wait_host_empty();
+      wait_cycles(20);
+      for (int c = 0; c < 16; c++) begin
+        rr_expect[c]      = dies[c];
+        chan_force_low[c] = 0;
+      end
+      wait_quiet();
+    end
+    $display("order: %0d choices between dies checked against the round robin", rr_checks);
+    if (rr_checks < 256) begin
+      fail($sformatf("only %0d choices between dies checked against the round robin", rr_checks));
     end
   endtask
 
@@ -2495,8 +2716,13 @@ module rcs_tb;
     exact_skips        = 0;
     fresh_count        = 0;
     lane_log_on        = 0;
+    rr_checks          = 0;
     for (int l = 0; l < 8; l++) begin
       lane_change_cycle[l] = 0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      done_wait[c]     = 0;
+      done_wait_max[c] = 0;
     end
     window_accepts     = 0;
     window_completions = 0;
