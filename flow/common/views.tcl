@@ -123,7 +123,7 @@ foreach clock $view_clocks {
   set_input_delay 0 -clock $clock $view_inputs
 }
 
-proc view_check_margins {inputs} {
+proc view_check_margins_by_paths {inputs} {
   set margins [dict create]
   foreach port $inputs {
     set name [get_full_name $port]
@@ -151,6 +151,55 @@ proc view_check_margins {inputs} {
   }
   return $margins
 }
+# The same figures from one timing update: with no uncertainty and each input
+# arriving at 0, its worst hold slack is minus its hold constraint and its
+# worst setup slack the period less its setup constraint. On the r12
+# partition both ways agreed to 0.0001 ps; the top, with 1,110 inputs, took
+# over two hours a corner by paths. An input under a path exception, such as
+# the top's rst_n with its max delay, is not timed against the period: for
+# those named in VIEW_EXCEPTION_INPUTS only minus the slack is kept, and the
+# view takes the model's figure moved by the derates' change of it. Their
+# search by paths had not ended after 30 minutes.
+proc view_check_margins_by_slacks {inputs} {
+  set margins [dict create]
+  set clocks [all_clocks]
+  if {[llength $clocks] != 1} {
+    error "views.tcl: slack search needs exactly one clock, not [llength $clocks]"
+  }
+  set_clock_uncertainty 0 $clocks
+  set period [sta::time_sta_ui [$clocks period]]
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set offset [expr {$name in $::env(VIEW_EXCEPTION_INPUTS) ? 0.0 : $period}]
+    foreach rf {rise fall} {
+      set hold  [get_property $port slack_min_$rf]
+      set setup [get_property $port slack_max_$rf]
+      if {$hold ne "" && $hold < 1e29} {
+        dict set margins $name hold $rf [expr {-$hold}]
+      }
+      if {$setup ne "" && $setup < 1e29} {
+        dict set margins $name setup $rf [expr {$offset - $setup}]
+      }
+    }
+  }
+  return $margins
+}
+
+proc view_check_margins {inputs} {
+  if {$::env(VIEW_CHECK_SEARCH) eq "paths"} {
+    return [view_check_margins_by_paths $inputs]
+  } elseif {$::env(VIEW_CHECK_SEARCH) eq "slacks"} {
+    if {![info exists ::env(VIEW_EXCEPTION_INPUTS)]} {
+      error "views.tcl: the slack search needs VIEW_EXCEPTION_INPUTS, the inputs under path exceptions"
+    }
+    return [view_check_margins_by_slacks $inputs]
+  }
+  error "views.tcl: VIEW_CHECK_SEARCH is paths or slacks, not $::env(VIEW_CHECK_SEARCH)"
+}
+if {![info exists ::env(VIEW_CHECK_SEARCH)]} {
+  error "views.tcl: a timing model needs VIEW_CHECK_SEARCH, paths or slacks"
+}
+
 set derated_margins [view_check_margins $view_inputs]
 unset_timing_derate
 set nominal_margins [view_check_margins $view_inputs]
@@ -185,7 +234,10 @@ foreach line [split $text "\n"] {
     } else {
       set nominal [dict get $nominal_margins $pin $role $rf]
       set derated [dict get $derated_margins $pin $role $rf]
-      if {abs($nominal - $model) > 0.05} {
+      if {[info exists ::env(VIEW_EXCEPTION_INPUTS)] && $pin in $::env(VIEW_EXCEPTION_INPUTS)} {
+        set derated [expr {$model + $derated - $nominal}]
+        puts [format "views.tcl: %s %s %s under an exception, model %.3f, derated %.3f" $pin $role $rf $model $derated]
+      } elseif {abs($nominal - $model) > 0.05} {
         lappend mismatches [format "%s %s %s: model %.3f, nominal search %.3f" $pin $role $rf $model $nominal]
       }
       set line [format {%svalues("%.5f");} $indent $derated]

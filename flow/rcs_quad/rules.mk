@@ -174,6 +174,7 @@ $(QUAD_BUILD)/views/rcs_quad_%.lib: $(QUAD_BUILD)/6_final.odb $(QUAD_BUILD)/spef
 	VIEW_DB=$< VIEW_PARASITICS=$(QUAD_BUILD)/spef/SS.spef \
 	  VIEW_SDC=$(QUAD_FLOW)/rcs_quad.sdc VIEW_MODE=all VIEW_CORNER=$(call quad_kit_corner,$*) VIEW_LIB=$@ \
 	  VIEW_CLOCK_SLEW=$(call view_clock_slew,$*) \
+	  VIEW_CHECK_SEARCH=paths \
 	  VIEW_LATENCY=$(QUAD_BUILD)/views/rcs_quad_$*.latency \
 	  $(if $(filter slow,$*),VIEW_SPEF=$(QUAD_BUILD)/views/rcs_quad.spef) \
 	  VIEW_VT="$(QUAD_VT)" VIEW_MACROS=fakeram7_128x64 \

@@ -155,6 +155,7 @@ $(TOP_VIEW_DIR)/rcs_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/spef/SS.spe
 	@mkdir -p $(TOP_VIEW_DIR)
 	VIEW_DB=$< VIEW_PARASITICS=$(TOP_BUILD)/spef/SS.spef VIEW_SDC=$(TOP_FLOW)/rcs_top.sdc VIEW_MODE=all VIEW_CORNER=$(call top_kit_corner,$*) VIEW_LIB=$@ \
 	  VIEW_CLOCK_SLEW=$(call view_clock_slew,$*) \
+	  VIEW_CHECK_SEARCH=slacks VIEW_EXCEPTION_INPUTS=rst_n \
 	  $(if $(filter slow,$*),VIEW_SPEF=$(TOP_VIEW_DIR)/rcs_top.spef) \
 	  VIEW_VT="$(TOP_VT)" VIEW_MACROS=fakeram7_256x32 \
 	  VIEW_BLOCK_LIBS="$(call top_kit_corner,$*) $(QUAD_VIEWS)/rcs_quad_$*.lib" \
