@@ -302,12 +302,18 @@ from the tree net whose arrival suits it, and each feed is judged at both
 SS and FF, because a feed with long wires gains less than the tree at the
 fast corner. An SRAM leads its nearest leaf by 40 ps, which meets the macro
 input hold of review finding R10. A partition pin leads the top registers on
-its port paths by the partition's mean register arrival (170.4 ps at SS,
-112.5 ps at FF, from the views of the partition's final database timed on
+its port paths by the partition's mean register arrival (175.6 ps at SS,
+114.4 ps at FF, from the views of the partition's final database timed on
 its extracted SPEF), and the feed aims 6 ps ahead of that, so that the
 channel inputs keep their hold at FF. The views are written on the SPEF of
 the final extraction; timed after an extraction in the same session, the
 wires lost their resistance and the figures were 124.2 and 74.8 ps.
+
+The views assume a transition at the partition's ``clk`` pin of 18 ps at
+SS, 14 ps at TT and 11 ps at FF, which the top's clock drivers meet (at
+most 17.2 and 10.2 ps at SS and FF in runs r12 and r13). Their setup and hold constraints include the 5% OCV
+of the partition's own paths. The model writer leaves the derates out, so
+the constraints are found again with them and written into the views.
 
 No clock gate is used in this release. Registers that hold their value do so
 through an enable on their data input, so every flop is clocked in every

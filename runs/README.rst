@@ -30,6 +30,7 @@ r09    rcs_top     GDS, sign-off  +18.8     0       +2.8     0         0      56
 r10    rcs_top     ECO attempts   .         .       -1.5     .         .      .           .
 r11    rcs_top     GDS, sign-off  +19.1     0       +4.2     0         0      56,533      7,812 (cells)
 r12    rcs_top     clean build    +4.9      0       +4.0     0         0      57,085      7,858 (cells)
+r13    rcs_top     GDS, sign-off  +13.5     0       +4.3     0         0      57,069      7,853 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -52,7 +53,9 @@ The records below give cause, fix and figures.
   session; the top ends SIGNOFF PASS)
 * r12_clean_checkout.rst (input slew limit in the partition's views; both
   levels rebuilt by make signoff from a clean checkout, both SIGNOFF PASS)
+* r13_views_derated.rst (derated check arcs and a clock edge in the
+  partition's views, top rebuilt, flat timing passes, new bench checks)
 
-For r05 to r12 the figures are sign-off's on extracted parasitics, the
+For r05 to r13 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

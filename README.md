@@ -9,37 +9,33 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r12](runs/rcs_top_routed.png)
+![Routed top level, run r13](runs/rcs_top_routed.png)
 
 ## Status
 
 Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
-`SIGNOFF PASS` in a build from a clean checkout (run r12,
-runs/r12_clean_checkout.rst): `make signoff` rebuilt the partition and the
-top from an empty build folder, signed off each, and ran the own checks.
-The partition `rcs_quad` passes with 27 checks and the figures of run r05.
-The top `rcs_top` passes with 29 checks (the lock check has nothing to
-compare outside the project's own folder): +4.9 ps setup at SS, +4.0 ps
-hold at FF in every mode, no pin over the slew limit (worst 294.6 ps, the
-partitions' input pins included), 41.3 ps of clock slew at TT, DRC 0, LVS,
-equivalence, drop 1.21% VDD and 1.11% VSS, and size. Of the own checks,
-flat timing fails: 3.2 ps of hold on 16 endpoints in the shift mode at FF,
-where sign-off, timing the partitions by their views, reads +4.0 ps; the
-other own checks pass.
+`SIGNOFF PASS` (run r13, runs/r13_views_derated.rst). The partition
+`rcs_quad` passes with 28 checks and the layout and figures of run r05.
+The top `rcs_top` passes with 30 checks: +13.5 ps setup at SS, +4.3 ps
+hold at FF in every mode, no pin over the slew limit (worst 286.2 ps, the
+partitions' input pins included), 34.2 ps of clock slew at TT, DRC 0, LVS,
+equivalence, drop 1.21% VDD and 1.11% VSS, and size. Every own check
+passes, flat timing included (+13.5 ps setup, +4.3 ps hold).
 
-Run r12 is the first in which the partition's timing views carry a slew
-limit on their input pins (the kit's 320 ps, commit 2a7dfe4). Before it,
-no limit applied to those pins, and the r11 layout, signed off without it,
-has 214 partition input pins over 320 ps at SS (worst 894 ps) when read
-with the new views; the top's placement repair now buffers those nets.
-The build needed one flow fix on the way (commit 167d3bd, a legalizer
-crash with padding on cells in a fence's group); the run record says which
-stage ran on which commit. Known weaknesses are listed in the run records:
+Run r13 is the first whose partition views carry the 5% on-chip
+variation in their setup and hold constraints (commit 0bd804a). The
+model writer sets the SDC's derates aside, so the views until r12 held
+nominal constraints, and their clock pin had a sharp edge. At FF they
+asked 9 to 13 ps too little hold, and r12's flat timing failed hold by
+3.2 ps where its sign-off read +6.2 ps at the same pin. The top of r13 was
+rebuilt from the floorplan on the new views in the main build folder; the
+last build from a clean checkout is r12's. The bench gained checks that
+catch seven of the nine mutants that had survived (commit f0bfb19); three
+survive, argued in the run record. Other known weaknesses are listed there:
 the early clock stage leads two partitions by less than their insertion
-delay, the ECO's DRT-1231 handling moves a cell rather than removing the
-router's cause, and four mutants survive the benches. The only open item in
-`signoff/pending` is the locked planned cell counts, which are twice the
-specification's estimates.
+delay, and the ECO's DRT-1231 handling moves a cell rather than removing
+the router's cause. The only open item in `signoff/pending` is the locked
+planned cell counts, which are twice the specification's estimates.
 
 ## RTL freeze
 
@@ -55,7 +51,7 @@ the figures below come from it; the partition's RTL is unchanged since
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +4.9 ps setup, +4.0 ps hold at FF in every mode (sign-off, partitions by their views); flat +4.9 ps setup, hold -3.2 ps in shift at FF (miss), +0.1 ps in func and bist | runs r05, r12 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +13.5 ps setup, +4.3 ps hold at FF in every mode (sign-off, partitions by their views); flat +13.5 ps setup, +4.3 ps hold | runs r05, r13 |
 | Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
 | March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
@@ -64,10 +60,10 @@ the figures below come from it; the partition's RTL is unchanged since
 | Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
 | SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
 | Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r12 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r13 |
 | Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
 | Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | `make check-rtl` |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 28 of 30 and 20 of 20 | run r13 sign-off |
 
 ## Tools
 
@@ -109,8 +105,8 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r12) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r12): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.112% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r12, clean-checkout build) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r12, clean-checkout build) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | **FAIL** (run r12): hold -3.2 ps on 16 endpoints in the shift mode at FF (port `chan_done_data[188]` to `u_quad0/u_done/event_q[188]`), +0.1 ps in func and bist at FF, +4.9 ps setup at SS; listed as a miss in runs/r12_clean_checkout.rst. Run r11 passed (+19.1 ps setup, +1.0 ps hold) |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r13) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r13): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.209%, VSS 0.730 + 1.113% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r13) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r13) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r13): +13.5 ps setup at SS, +4.3 ps hold at FF in every mode. Run r12 failed hold by 3.2 ps in the shift mode at FF, on views without derated check arcs |
