@@ -47,8 +47,9 @@ Two causes account for the 9.4 ps:
   worst slacks of one timing update, since the search by paths had not
   ended after two hours for the top's FF view. ``rst_n``, under its max
   delay, keeps the model's figure moved by the derates' change of its
-  slack. The partition keeps the search by paths, and its FF view came out
-  byte-identical after the change.
+  slack. The partition keeps the search by paths. Its views, written again
+  by ``make handoff`` with this code, match the top build's view stamp
+  (LEF, slow and fast Liberty and latencies) byte for byte.
 * Commit f0bfb19: new bench checks for the surviving mutants (section 6).
 
 On the partition of r05 the search agreed with the model on all 1,356 check
