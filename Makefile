@@ -171,3 +171,18 @@ check-results:
 	python3 scripts/check_results.py --selftest
 	python3 scripts/check_results.py --bench build/signoff/rcs_top \
 	  --quad-report build/signoff/rcs_quad/report.json --top-report build/signoff/rcs_top/report.json
+
+# ============================================================================
+# Documents
+# ============================================================================
+
+# Unit sizes of the specification, from one run's synthesis statistics. The
+# document names that run, so SIZE_RUN must be given (make doc-sizes SIZE_RUN=r13).
+SIZE_QUAD_STAT ?= $(QUAD_ORFS)/reports/asap7/rcs_quad/base/synth_stat.txt
+SIZE_TOP_STAT  ?= $(TOP_BUILD)/synth_stat.txt
+
+.PHONY: doc-sizes
+doc-sizes:
+	python3 scripts/unit_sizes.py --selftest
+	python3 scripts/unit_sizes.py --run "$(SIZE_RUN)" --quad-stat $(SIZE_QUAD_STAT) \
+	  --top-stat $(SIZE_TOP_STAT) --out doc/unit_sizes.rst

@@ -13,12 +13,14 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R10 come from that review, and rows S1 to S4 from a
 second reading of the plan against the interface. Every fix is part of the
 Smolikas-RCS design specification. The test names are those of the
-self-checking testbench. The table gives each finding with its fix and the
-test or run that covers it.
+self-checking testbench. Every bench run named below passed in run r13, in
+the bench check of both levels' sign-off on the RTL and in its gatesim check
+on the synthesized and final netlists. The table gives each finding with its
+fix and the test or run that covers it.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 30 8 27 30
 
    * - Case
      - Failing case
@@ -32,7 +34,9 @@ test or run that covers it.
      - serious
      - The write takes the bank port first, and an entry is eligible only
        once its write is launched.
-     - bench run test=phases, one read to an idle die at each rotation phase
+     - bench run test=phases (run r13), one read to an idle die at each
+       rotation phase, on idle channels and on channels whose other dies
+       issue, each descriptor checked against its submitted read
    * - R2
      - A read arriving during the refill of the oldest overflow entry took
        the free window position, and the refilled entry was dropped with its
@@ -40,21 +44,26 @@ test or run that covers it.
      - serious
      - A refill in flight counts as an occupied position, and arrivals join
        the overflow tail while the list is not empty or a refill is pending.
-     - bench run test=window, 9 to 16 reads per die with arrivals around an issue
+     - bench run test=window (run r13), 9 to 16 reads per die with more
+       arrivals 0 to 15 cycles after each of the die's done events, around
+       its next issue and refill, and a full overflow list whose refill
+       waits behind bank writes while the next read arrives
    * - R3
      - A burst of 128 descriptors to one channel overflowed a two-entry write
        buffer in the second 4-cycle frame.
      - serious
      - The buffer is removed. The write is launched in the cycle after
        arrival, and the issue read waits one cycle.
-     - bench run test=window, 128 reads to one channel in 128 cycles
+     - bench run test=window (run r13), 128 reads to one channel accepted in
+       128 cycles, then issue latency trials on that channel
    * - R4
      - Two tags hashing to one slot map entry (0x0102 and 0x0201) stalled
        intake for a whole NAND read time.
      - serious
      - Buckets of four ways, slot tags in flops, and replacement of a live
        way instead of a stall. Intake stalls only with all 64 slots pinned.
-     - bench run test=tags, colliding tags and 64 random tags
+     - bench run test=tags (run r13), intake rate measured with the tags
+       0x0102 and 0x0201 and with 64 random tags
    * - R5
      - With the head lookup registered, a queue drained in one cycle still
        looked ready in the next, and entry h+1 was returned before its
@@ -62,7 +71,8 @@ test or run that covers it.
      - serious
      - done[head] and done[head+1] are both registered, and a queue drained
        in the last cycle is judged by head+1.
-     - bench run test=drain, one queue draining with holes
+     - bench run test=drain (run r13), one queue draining with holes, with
+       ``host_cpl_ready`` always high and high in 60% of cycles
    * - R6
      - A done event from before a reset arrived in the first cycle after it,
        wrapped a pin count to 4,095 and set a done flag for an unsubmitted
@@ -70,66 +80,84 @@ test or run that covers it.
      - serious
      - Channels and lanes share ``rst_n``, and the partition drops and counts
        a done event for an idle die or another reorder tag.
-     - bench run test=reset, channels running through reset with stale done events
+     - bench run test=reset (run r13), channels running through reset with
+       stale done events
    * - R7
      - Five registers from the ``chan_ready`` pin to the descriptor pin gave
        an issue latency of 5 to 8 cycles.
      - serious
      - The wrapper's read-data register is the descriptor port register, and
        the top's south band holds buffers only.
-     - bench run test=phases, pin-to-pin cycles at each rotation phase
+     - bench run test=phases (run r13), pin-to-pin cycles at each rotation
+       phase on all 16 channels, 64 trials, held to 4 to 7 cycles by
+       ``scripts/check_results.py`` (run r13, PASS)
    * - R8
      - A boundary split of 650 ps and 431 ps plus uncertainty used the whole
        period and left nothing for OCV on the partition clock branches.
      - minor
      - The split is 600 ps on the top side and 440 ps on the partition side,
        with 41 ps kept for OCV.
-     - flat timing run at the slow corner with OCV (not yet run)
+     - flat timing (``scripts/flat_timing.py``, run r13) of both final
+       netlists on extracted parasitics with 5% OCV, PASS in every mode,
+       +13.5 ps setup at SS and +4.3 ps hold at FF. In func at SS every path
+       into a partition has at least +149.4 ps, every path out of one
+       +170.7 ps and every path to the ``host_cpl_`` outputs +278.3 ps
    * - R9
      - Port, wrapper and lane copy registers were missing from the flop
        count, which then exceeded 16 chains of 400.
      - minor
      - Flop count, chain count and outline are re-derived, and the chain
        count follows ceil(1.1 x flops / 400) at the first synthesis.
-     - first synthesis cell report and scan chain length check
+     - first synthesis (runs r01 and r02), 6,969 flops at W = 4, so 20
+       chains. It still missed the estimate with 40,350 cells, and the
+       outline grew to 104 x 137 um. ``scripts/check_floorplan.py``
+       chain count and length (run r13), PASS on both final databases with
+       chains of at most 349 flops in the partition and 359 at the top
    * - R10
      - A macro input needs 63 ps of hold at the fast corner, more than a
        wrapper flop and the BIST multiplexer give, on every macro input pin.
      - minor
      - Macro clock pins are made to arrive early, or a hold-buffer channel is
        kept on each pin side. About 1,500 hold cells are counted.
-     - partition sign-off run r03, FF hold +5.8 ps with banks clocked
-       two tree stages early and no hold cell on a bank input
+     - top sign-off (run r13), worst hold +4.3 ps at FF, on a reorder
+       wrapper's write data register into its macro, with 444 hold buffers
+       at SRAM or partition inputs after the tree. Partition sign-off (run
+       r13 on the layout of run r05), hold +6.1 ps at FF, with the banks
+       clocked two tree stages early and no hold buffer on a bank input
    * - S1
      - The channel descriptor named no die, so a channel could not tell which
        die a read was meant for.
      - serious
      - ``die[2:0]`` is added to the descriptor, which grows to 68 bits.
-     - every bench run, each descriptor's die field against its read
+     - every bench run (run r13), each descriptor's die field against its
+       read
    * - S2
      - A descriptor already in the issue pipeline was lost when
        ``chan_ready`` fell, because the descriptor had no ready.
      - serious
      - A descriptor is valid for one cycle and always taken. At most two
        follow a falling ``chan_ready``, so the channel keeps room for two.
-     - every bench run, channel models fail on a third descriptor after
-       ``chan_ready`` falls
+     - every bench run (run r13), channel models fail on a third descriptor
+       after ``chan_ready`` falls
    * - S3
      - Two channels of a partition could send a request to one lane in the
        same cycle, and one request was lost.
      - serious
      - Each channel holds its request in a register, and each lane takes one
        waiting request per cycle in round-robin order of the channels.
-     - every bench run, lane requests against descriptors, and the reference
-       model self-test
+     - every bench run (run r13), lane requests against descriptors. The
+       reference model's test of one lane's requests in channel order
+       (``make model``) is in no run record
    * - S4
      - The march wrote every bit of a word alike, so a short between two
        bits of one word could not be detected.
      - serious
      - A second March C- pass uses an alternating background, 5,120
        operations in all within the limit of 6,000 cycles.
-     - bench run test=bist checks the march's cycle count. Bench run
-       test=bist_short shorts bits 17 and 18 of one word in four pending
-       banks and one reorder bank, beside a stuck-at bit in another bank, and
-       expects exactly those fail bits, each set just after the first march
-       read that can see it, for the shorts a read of the alternating pass
+     - bench run test=bist (run r13) checks the march's cycle count, 5,139
+       cycles by ``scripts/check_results.py`` (run r13, PASS). Bench run
+       test=bist_short (run r13) shorts bits 17 and 18 of one word in four
+       pending banks and one reorder bank, beside a stuck-at bit in another
+       bank, and expects exactly those fail bits, each set just after the
+       first march read that can see it, for the shorts a read of the
+       alternating pass

@@ -647,8 +647,74 @@ counted on instances after routing, hold and clock buffers included.
 15 Sizes
 ========
 
-The first size estimate is listed below. It is replaced by the figures of the
-first synthesis.
+The sizes of both levels are planned from their first synthesis. The table
+gives the planned, synthesized and placed cells beside the estimate of the
+requirements. Cells leave out the macros, logic cells also leave out buffers
+and ties, and the top's figures leave out its four partitions.
+
+==================  ==========  ==========  ===========  ===========  ==========
+Level               Estimate    Planned     Synthesized  Logic cells  Placed
+==================  ==========  ==========  ===========  ===========  ==========
+rcs_quad            24,000      40,000      40,418       37,547       42,934
+rcs_top             16,000      47,000      51,142       47,031       57,069
+design, 4 + 1       112,000     207,000     212,814      197,219      228,805
+==================  ==========  ==========  ===========  ===========  ==========
+
+The synthesized, logic and placed counts are sign-off's in run r13, on the
+partition's layout of run r05 and the top's layout of run r13. The design does
+not meet the estimate. The partition synthesizes to 1.7 times its estimate and
+the top to 3.2 times, and the placed design holds 2.0 times the 112,000 cells.
+Section 15.3 gives the cause. No function was cut to come nearer the
+estimate.
+
+15.1 Planned sizes and the size check
+-------------------------------------
+
+The planned size of the partition, 40,000 cells, follows its 40,350
+synthesized cells at W = 4 (run r02). The planned size of the top, 47,000
+cells, follows its 47,031 logic cells on the RTL of commit 28ea01d (run r08).
+The estimates of section 15.3 stay as the figures that the plan was made
+against.
+
+The size check counts the synthesized cells of a level with buffers, ties and
+macros aside, and the top's count leaves the partitions out. The check passes
+while that count is at most 1.5 times the planned size. The table gives the
+bar of each level and the count of run r13 against it.
+
+==========  ==========  ==========  ===========  ================
+Level       Planned     Bar         Logic cells  Ratio to planned
+==========  ==========  ==========  ===========  ================
+rcs_quad    40,000      60,000      37,547       0.94
+rcs_top     47,000      70,500      47,031       1.00
+==========  ==========  ==========  ===========  ================
+
+In run r13 the size check judged the earlier planned sizes of 48,000 and
+32,000 cells (bars of 72,000 and 48,000), twice the estimates, and passed. No
+sign-off run has judged the present planned sizes yet, so the ratios above
+are computed from the counts of run r13. The top's 48,120 logic cells of run
+r06 were over its earlier bar of 48,000, and the RTL change of commit 28ea01d
+(section 15.3) brought them to 47,031.
+
+15.2 Size by unit
+-----------------
+
+The tables below give the synthesized flops, cells and area of the units of
+section 3, rolled up from the module instances of each level's synthesis
+report. Each of the 32 die instances holds its window and overflow list
+together with the die's busy flag, reorder tag, age counter and lane match,
+so the done check's row holds only the done event ports, the tag check, the
+completion buffers and the drop counter. The slot map's row also holds the
+dispatch and retire port registers toward the partitions, and the intake's
+row the 128 die credit counters. Every SRAM wrapper is counted with the unit
+that owns its macro.
+
+.. include:: unit_sizes.rst
+
+15.3 Estimate and its miss
+--------------------------
+
+The estimate of the requirements is listed below. It was replaced by the
+figures of the first synthesis.
 
 ==================  ==========  ===========  ==========
 Level               Flops       Other cells  Cells
@@ -687,23 +753,36 @@ rcs_quad, W = 4     6,969       40,350      ORFS synthesis, run r02
 rcs_top             7,702       39,478      yosys, partitions as boxes
 ==================  ==========  ==========  ===========================
 
-Each die instance holds about 150 flops at W = 4 and most of the logic,
-because every window position selects between hold, shift, a new entry and a
-refill. The top's excess lies in the slot map's 64 pin counters and tag
-compares and the 2,048 done flags with their head lookups.
+The window logic is the partition's excess. In run r13 the 32 die instances
+hold 4,512 flops, 141 each against the 114 of 9W + 78, and 27,285 cells, two
+thirds of the partition, because every window position selects between hold,
+shift, a new entry and a refill and compares its slot with both lanes. The
+other 2,461 flops lie outside the dies, against 1,800 in the estimate.
+
+The top's excess lies mostly in three rows of its unit table. The slot map's
+64 pin counters of 12 bits, with one increment and up to four decrements a
+cycle, take 7,419 cells. The rest of the slot map, with its tag compares,
+slot table and bucket pipeline, takes 11,008 cells with its macro's wrapper.
+The reorder buffer and drain, with the 2,048 done flags, their head lookups
+and the eight bank wrappers, take 19,674 cells. These three rows hold 38,101
+of the top's 51,142 cells.
 
 Every flop of the kit that the flow uses has only an inverted output, so a
 register that drives a port, a macro pin or another register directly costs
 an inverter. The top therefore holds the SRAM wrappers' address, write data
 and read data, the slot map's array and port registers, the done flags, the
 reorder read tags and the completion word inverted, with reset values
-inverted to match. The flow's synthesis of the top gives the counts below.
+inverted to match. The partition's registers are stored as written, and its
+synthesis holds 4,331 inverters (run r13). The flow's synthesis of the top
+gives the counts below.
 
-==================  ==========  ==========  =============  ==========================
-RTL                 Flops       Cells       Logic cells    Source
-==================  ==========  ==========  =============  ==========================
-commit 1bcc515      7,892       52,388      48,120         run r06
-commit 28ea01d      7,892       51,155      47,031         run r08
-==================  ==========  ==========  =============  ==========================
+==================  ==========  ==========  ==========  ============  ==========
+RTL                 Flops       Cells       Inverters   Logic cells   Source
+==================  ==========  ==========  ==========  ============  ==========
+commit 1bcc515      7,892       52,388      4,673       48,120        run r06
+commit 28ea01d      7,892       51,155      3,453       47,031        run r08
+==================  ==========  ==========  ==========  ============  ==========
 
-Logic cells leave out buffers, ties and macros, as the size check counts.
+The cells of this table count the macros and the partition instances, as the
+synthesis report does, so the 51,155 of commit 28ea01d are the 51,142 cells of
+the first table in section 15 with 9 macros and 4 partitions.

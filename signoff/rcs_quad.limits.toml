@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 40000
 
 [[timing.clock]]
 name = "core_clk"
@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_128x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14300

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 47000
 
 [[timing.clock]]
 name = "core_clk"
@@ -45,3 +45,7 @@ macro_mw.fakeram7_256x32 = 3.0
 [[goal]]
 figure = "bench_reads_per_kcycle"
 min = 950
+
+[[goal]]
+figure = "die_area_um2"
+max = 96500
