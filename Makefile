@@ -82,23 +82,7 @@ signoff-top: signoff-quad top-final
 # Hand-off views
 # ============================================================================
 
-# Layout, abstract, timing models, netlist, parasitics and constraints of
-# each level, with a manifest of their checksums
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: quad-final quad-views top-final top-views
-	rm -rf $(HANDOFF)
-	for level in rcs_quad rcs_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/6_final.v   $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.spef \
-	     build/$$level/views/$${level}_slow.lib build/$$level/views/$${level}_fast.lib \
-	     build/$$level/views/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	  cp flow/$$level/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
+include flow/common/handoff.mk
 
 # ============================================================================
 # Gate-level simulations
