@@ -15,7 +15,8 @@ all: quad-place top-place
 # Clock transition at a block's clock pin for its timing views, in ps at the
 # slow, typical and fast corners: the top's tree delivered at most 17.2 ps at
 # SS and 10.2 ps at FF to the partitions' clock pins in run r12, read with
-# the partition views in OpenSTA; TT was not read and is put between them
+# the partition views in OpenSTA; TT was not read and is put between them.
+# The boundary clock check holds the final top to these figures.
 view_clock_slew = $(if $(filter slow,$(1)),18,$(if $(filter fast,$(1)),11,14))
 
 include flow/rcs_quad/rules.mk
@@ -144,8 +145,19 @@ flat-timing-selftest: $(QUAD_BUILD)/spef/netlist.v $(TOP_BUILD)/spef/netlist.v
 # Own checks on the final layouts
 # ============================================================================
 
-.PHONY: own-checks check-final-floorplan check-results
-own-checks: check-final-floorplan check-results gate-sims flat-timing
+.PHONY: own-checks check-final-floorplan check-results boundary-clock
+own-checks: check-final-floorplan check-results gate-sims flat-timing boundary-clock
+
+# Skew between top and partition registers at the partition ports (flat, SS
+# and FF) and the transition at the partitions' clock pins against the
+# figures that the views were written with (SS, TT and FF)
+BOUNDARY_BUILD := build/boundary_clock
+boundary-clock: $(QUAD_BUILD)/spef/netlist.v $(TOP_BUILD)/spef/netlist.v $(TOP_BUILD)/6_final.odb \
+                quad-views scripts/boundary_clock.py flow/common/boundary_skew.tcl \
+                flow/common/clock_pin_slew.tcl flow/common/flat_timing.tcl
+	python3 scripts/boundary_clock.py --view-slew "SS=$(call view_clock_slew,slow) TT=$(call view_clock_slew,typical) FF=$(call view_clock_slew,fast)" --selftest
+	python3 scripts/boundary_clock.py --top-dir $(TOP_BUILD) --quad-dir $(QUAD_BUILD) --out $(BOUNDARY_BUILD) \
+	  --view-slew "SS=$(call view_clock_slew,slow) TT=$(call view_clock_slew,typical) FF=$(call view_clock_slew,fast)" --jobs 3
 
 check-final-floorplan: $(QUAD_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py --level rcs_quad --odb $(QUAD_BUILD)/6_final.odb

@@ -208,6 +208,11 @@ set sta_gated_clock_checks_enabled      1
 read_parasitics
 step_done constraints
 
+# Another check's session goes on from here with the design loaded
+if {[info exists ::env(FLAT_AFTER)]} {
+  source $::env(FLAT_AFTER)
+}
+
 # ============================================================================
 # Annotation
 # ============================================================================
