@@ -87,6 +87,47 @@ if {[info exists ::env(VIEW_LATENCY)]} {
     puts $file [format "%s %s %.1f" [get_name $clock] $::env(VIEW_CORNER) \
       [mean_clock_arrival [get_name $clock]]]
   }
+
+  # Boundary registers: those on the paths of the ports that the top
+  # connects to its own registers (VIEW_BOUNDARY_PORTS). On the r05 layout
+  # they lie 7.9 ps (SS) and 4.4 ps (FF) nearer the clock pin than the mean
+  # register, and the top lines them up with its own registers.
+  if {[info exists ::env(VIEW_BOUNDARY_PORTS)]} {
+    set registers [dict create]
+    foreach port [get_ports $::env(VIEW_BOUNDARY_PORTS)] {
+      if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $ends {
+        if {![$pin is_top_level_port]} {
+          dict set registers [get_full_name [$pin instance]] [$pin instance]
+        }
+      }
+    }
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    dict for {name inst} $registers {
+      set pins [$inst pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin port_name] ni {CLK clk}} continue
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        incr count
+      }
+      $pins finish
+    }
+    if {!$count} {
+      error "views.tcl: no boundary register on the ports $::env(VIEW_BOUNDARY_PORTS)"
+    }
+    if {[llength [all_clocks]] != 1} {
+      error "views.tcl: boundary registers are timed on one clock, not [llength [all_clocks]]"
+    }
+    puts $file [format "boundary %s %s %.1f %d" [get_name [all_clocks]] $::env(VIEW_CORNER) \
+      [expr {$sum / $count}] $count]
+  }
   close $file
 }
 # ============================================================================

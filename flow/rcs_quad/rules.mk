@@ -159,6 +159,9 @@ $(QUAD_BUILD)/reports/timing_%.rpt: $(QUAD_BUILD)/4_3_place.odb $(QUAD_FLOW)/tim
 # slow corner's clock to output. Each reads the final extraction's SPEF, which
 # is the same at every corner of the kit, and the slow session copies it.
 QUAD_VIEW_CORNERS := slow fast typical
+# Ports that the top connects to its own registers, whose registers the top's
+# early clocks line up with its own
+QUAD_BOUNDARY_PORTS := bist_* cfg_* cpl_* credit_* disp_* retire_*
 quad_kit_corner    = $(or $(if $(filter slow,$(1)),SS),$(if $(filter fast,$(1)),FF),$(if $(filter typical,$(1)),TT),$(1))
 
 .PHONY: quad-views
@@ -176,6 +179,7 @@ $(QUAD_BUILD)/views/rcs_quad_%.lib: $(QUAD_BUILD)/6_final.odb $(QUAD_BUILD)/spef
 	  VIEW_CLOCK_SLEW=$(call view_clock_slew,$*) \
 	  VIEW_CHECK_SEARCH=paths \
 	  VIEW_LATENCY=$(QUAD_BUILD)/views/rcs_quad_$*.latency \
+	  VIEW_BOUNDARY_PORTS="$(QUAD_BOUNDARY_PORTS)" \
 	  $(if $(filter slow,$*),VIEW_SPEF=$(QUAD_BUILD)/views/rcs_quad.spef) \
 	  VIEW_VT="$(QUAD_VT)" VIEW_MACROS=fakeram7_128x64 \
 	  $(QUAD_OPENROAD) flow/common/views.tcl > $(QUAD_BUILD)/logs/views_$*.log 2>&1 || { tail -n 20 $(QUAD_BUILD)/logs/views_$*.log; exit 1; }

@@ -97,16 +97,18 @@ proc nearest_leaf {x y} {
 # buffers. Its input paths have a third of the cycle spare for it.
 #
 # A partition's clock pin leads the top registers on its port paths by the
-# partition's own mean register arrival, so that registers on both sides of
-# a partition port see one clock.
+# mean arrival of the partition's registers on those ports (its boundary
+# latency, from its views), so that registers on both sides of a partition
+# port see one clock. The mean over all the partition's registers, which
+# runs r09 to r13 used, lies 7.9 ps (SS) and 4.4 ps (FF) later.
 set ram_lead_ps 40.0
 
 proc read_latency {file} {
   set handle [open $file]
   set text   [read $handle]
   close $handle
-  if {![regexp {core_clk \S+ (-?[0-9.]+)} $text -> value]} {
-    error "cts: no core_clk latency in $file"
+  if {![regexp -line {^boundary core_clk \S+ (-?[0-9.]+)} $text -> value]} {
+    error "cts: no core_clk boundary latency in $file"
   }
   return $value
 }
@@ -130,14 +132,15 @@ set quad_latency [dict create \
   SS [read_latency $quad_views/rcs_quad_slow.latency] \
   FF [read_latency $quad_views/rcs_quad_fast.latency]]
 
-# Targets for each corner. The partition clock pins come out of wire-bound
-# feeds, which gain less than the tree at the fast corner, so a feed is
-# judged at both corners.
+# Targets for each corner. A feed's stages gain less than the register
+# tree's at the fast corner (a feed stage of r13 took 35 ps at SS and 24 ps
+# at FF, a hold-back stage 25 and 15 ps), so a feed is judged at both
+# corners.
 proc early_targets {} {
   global ram_clocks quad_clocks quad_neighbours quad_latency ram_lead_ps
   set targets {}
   foreach corner {SS FF} {
-    puts [format "cts: %s top registers at %.1f ps, partition registers %.1f ps after their pin" \
+    puts [format "cts: %s top registers at %.1f ps, partition boundary registers %.1f ps after their pin" \
       $corner [mean_clock_arrival core_clk $corner] [dict get $quad_latency $corner]]
   }
   dict for {name pin} $ram_clocks {
@@ -355,6 +358,28 @@ dict for {name driver} $drivers {
   puts [format "cts: %s clock pin at %.1f ps and %.1f ps, targets %.1f ps and %.1f ps (SS, FF)" $name \
     [dict get $arrival SS] [dict get $arrival FF] [dict get $target SS] [dict get $target FF]]
 }
+# A partition clocked away from the top registers on its port paths pays in
+# hold buffers at its inputs (late) or its outputs (early). Each partition
+# pin must lie within quad_pin_limit_ps of its target at both corners.
+set quad_pin_limit_ps 15.0
+set missed {}
+dict for {name pin} $quad_clocks {
+  set arrival [clock_arrival_at "$name/clk"]
+  set target  [dict get $targets $name]
+  foreach corner {SS FF} {
+    set error [expr {[dict get $arrival $corner] - [dict get $target $corner]}]
+    puts [format "cts: %s clock pin %+.1f ps from its target at %s (at most %.1f)" \
+      $name $error $corner $quad_pin_limit_ps]
+    if {abs($error) > $quad_pin_limit_ps} {
+      lappend missed [format "%s %+.1f ps at %s" $name $error $corner]
+    }
+  }
+}
+if {[llength $missed]} {
+  write_db $top_build/5_1_early_failed.odb
+  error "early: partition clock pins off their targets: [join $missed {, }]"
+}
+
 report_clock_skew
 report_clock_latency
 report_worst_slack -max
