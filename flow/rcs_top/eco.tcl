@@ -326,24 +326,25 @@ foreach inst [$block getInsts] {
 # New and resized cells keep a site free on each side, so that a stronger
 # buffer next to an unchanged cell leaves that cell's pins an access point
 # (the detailed route stopped with DRT-1231 at a scan enable pin without it).
-# A cell in a fence's group gets no padding: the legalizer's group placement
-# checks padding against the filler nodes that it lays outside the region,
-# which have no master, and ended with a segmentation fault (hold pass of the
-# clean-checkout build of commit 2a7dfe4, 138 new cells in the groups). Such
-# a cell's pin access is left to the router session's DRT-1231 handling.
+# The legalizer pads the cells outside the fences. With padding on a cell in
+# a fence's group, its group placement checks the padding against the filler
+# nodes that it lays outside the region, which have no master, and ended with
+# a segmentation fault (hold pass of the clean-checkout build of commit
+# 2a7dfe4, 138 new cells in the groups). Those cells get their free sites
+# after legalization instead, each moved by the fewest sites to a place in
+# its own region where both neighbours stand a site away.
 set padded {}
-set unpadded 0
+set grouped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
   if {[$inst getGroup] ne "NULL"} {
-    incr unpadded
+    lappend grouped $inst
     continue
   }
   lappend padded $inst
 }
-puts "eco: $unpadded new or resized cells in a fence's group, not padded"
 if {[llength $padded]} {
   set padded_cells {}
   foreach inst $padded {
@@ -351,8 +352,99 @@ if {[llength $padded]} {
   }
   set_placement_padding -instances $padded_cells -left 1 -right 1
 }
-puts "eco: [llength $padded] new or resized cells padded by one site"
+puts "eco: [llength $padded] new or resized cells padded by one site in legalization"
 legalize_or_stop $top_build/5_5_eco_${eco_pass}_failed.odb
+
+# Cells of each row as x ranges, and the rows by their y
+set site_width [[[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R] getWidth]
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_of {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_of [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+proc span_free {y left right inst} {
+  global row_cells
+  if {![dict exists $row_cells $y]} {
+    return 1
+  }
+  foreach entry [dict get $row_cells $y] {
+    lassign $entry x_low x_high other
+    if {$other ne $inst && $left < $x_high && $right > $x_low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc inside_region {inst x y} {
+  set master [$inst getMaster]
+  foreach box [[[$inst getGroup] getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x + [$master getWidth] <= [$box xMax]
+        && $y >= [$box yMin] && $y + [$master getHeight] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pad_in_group {inst} {
+  global row_cells row_of site_width
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x0 y0
+  set candidates {}
+  foreach rows_away {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set y [expr {$y0 + $rows_away * $height}]
+    if {![dict exists $row_of $y]} continue
+    for {set sites 0} {$sites <= 150} {incr sites} {
+      foreach sign {1 -1} {
+        lappend candidates [list [expr {$x0 + $sign * $sites * $site_width}] $y [expr {$sites + 4 * abs($rows_away)}]]
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 2 $candidates] {
+    lassign $candidate x y cost
+    lassign [dict get $row_of $y] row_low row_high orient
+    if {$x - $site_width < $row_low || $x + $width + $site_width > $row_high} continue
+    if {![inside_region $inst $x $y]} continue
+    if {![span_free $y [expr {$x - $site_width}] [expr {$x + $width + $site_width}] $inst]} continue
+    if {$x == $x0 && $y == $y0} {
+      return 0
+    }
+    set entries {}
+    foreach entry [dict get $row_cells $y0] {
+      if {[lindex $entry 2] ne $inst} {
+        lappend entries $entry
+      }
+    }
+    dict set row_cells $y0 $entries
+    dict lappend row_cells $y [list $x [expr {$x + $width}] $inst]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    return [expr {abs($x - $x0) + abs($y - $y0)}]
+  }
+  error "eco: no padded place for [$inst getName] within its region"
+}
+
+set moved 0
+set farthest 0
+foreach inst $grouped {
+  set distance [pad_in_group $inst]
+  if {$distance > 0} {
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+puts [format "eco: %d new or resized cells in a fence's group padded by one site, %d moved, at most %.2f um" \
+  [llength $grouped] $moved [ord::dbu_to_microns $farthest]]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -390,17 +482,18 @@ global_route -end_incremental
 # The router runs in a session of its own (eco_route.tcl), which reads the
 # legalized database written here, routes it, puts the fill back and writes
 # the stage's database. The router can stop with DRT-1231 on a pin of an
-# unchanged cell (the router's source raises it when none of a pin's access
-# points lies inside the box of the worker that holds the pin; that this is
-# the cause here was not traced): the second ECO attempt on the corrected views and
-# the first run of this slew pass both stopped so at
-# u_intake/credit_q[38]/SE in the third iteration, 5 um from the nearest
-# changed cell. This session then reads the pin from the router's log,
-# moves that cell by a few sites into free space in its row, routes its
-# nets again globally and starts a new router session, at most three times.
-# The router is not started again in one session: a second detailed_route
-# after the stop began from the stopped run's wires (18,683 violations
-# after its first iteration against 2,642).
+# unchanged cell. Its source raises it when none of a pin's access points
+# lies inside the box of the worker that holds the pin. The second ECO
+# attempt on the corrected views and the first run of this slew pass both
+# stopped so at u_intake/credit_q[38]/SE in the third iteration, 5 um from
+# the nearest changed cell and 1.9 um above the north edge of u_quad1, where
+# the partition's pin wires crowd the strip's lowest rows. Runs r12 and r13
+# did not stop so, and the cause is not traced. This session then reads the
+# pin from the router's log, moves that cell by a few sites into free space
+# in its row, routes its nets again globally and starts a new router
+# session, at most three times. The router is not started again in one
+# session: a second detailed_route after the stop began from the stopped
+# run's wires (18,683 violations after its first iteration against 2,642).
 proc free_shift {inst} {
   set block [ord::get_db_block]
   set box   [$inst getBBox]
