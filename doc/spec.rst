@@ -365,6 +365,16 @@ cycles, at least 18 cycles, so it also covers the 16-cycle BIST path
 for the RTL. Since there is one clock in each mode, no transfer crosses
 between clocks.
 
+No macro is accessed in reset. Every wrapper clears its functional and BIST
+chip enable registers at the first edge at which its reset is low, so a macro
+completes at most the access that was launched before the reset reached it.
+If ``rst_n`` falls in cycle t, the registers take the reset at edge t + 3,
+and the last bank read reaches ``chan_desc_data`` in cycle t + 4. From cycle
+t + 4 the entry bits [63:0] of each channel's ``chan_desc_data`` hold their
+value until the bank's first read after the reset, which in func mode is the
+read of the channel's first descriptor. Bits [67:64] come from pipeline
+registers without reset and can change later.
+
 9 Modes
 =======
 

@@ -132,6 +132,7 @@ module rcs_tb;
   real         period_ns;
   int unsigned period_ps;
   int unsigned reset_low_cycles;
+  int unsigned reset_fall_cycle;
   bit          awaiting_ready;
   int unsigned release_cycle;
   int unsigned first_ready_cycle;
@@ -217,6 +218,11 @@ module rcs_tb;
   logic [34:0]  lane_expect [int];
   bit           lane_wait   [16];
   logic [10:0]  lane_wait_rtag [16];
+
+  // Bank entries across a reset
+  bit           entry_capture_due;
+  bit           entry_hold [16];
+  logic [63:0]  entry_held [16];
 
   // Host completion link
   bit           cpl_last_valid;
@@ -1072,6 +1078,25 @@ module rcs_tb;
       end
     end
 
+    // Bank entries held from reset cycle 4 to the first descriptor
+    if (entry_capture_due && cycle >= reset_fall_cycle + 4) begin
+      entry_capture_due = 0;
+      for (int c = 0; c < 16; c++) begin
+        entry_hold[c] = 1;
+        entry_held[c] = chan_desc_data[c*DESC_BITS +: ENTRY_BITS];
+      end
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        if (entry_hold[c] && (chan_desc_valid[c] || (rst_n && mbist_mode))) begin
+          entry_hold[c] = 0;
+        end else if (entry_hold[c] && chan_desc_data[c*DESC_BITS +: ENTRY_BITS] != entry_held[c]) begin
+          fail($sformatf("channel %0d descriptor entry changed from 0x%016h to 0x%016h %0d cycles after rst_n fell, with no descriptor since",
+                         c, entry_held[c], chan_desc_data[c*DESC_BITS +: ENTRY_BITS], cycle - reset_fall_cycle));
+          entry_hold[c] = 0;
+        end
+      end
+    end
+
     // A done head is returnable and must not wait for ever
     for (int q = 0; q < 16; q++) begin
       int unsigned head;
@@ -1245,6 +1270,12 @@ module rcs_tb;
     #(offset_ps / 1000.0);
     rst_n      = 0;
     mbist_mode = bist;
+
+    reset_fall_cycle  = cycle;
+    entry_capture_due = 1;
+    for (int c = 0; c < 16; c++) begin
+      entry_hold[c] = 0;
+    end
     flush_scoreboard();
     repeat (12) begin
       @(posedge core_clk);
@@ -1297,6 +1328,7 @@ module rcs_tb;
     chan_done_gap_pct  = 0;
     chan_bogus_permil  = 0;
     chan_keep_on_reset = 0;
+    chan_ready_lag     = 0;
     lane_room_min      = 4;
     lane_room_max      = 8;
     lane_take_pct      = 100;
@@ -1988,6 +2020,36 @@ module rcs_tb;
       cfg_read(REG_DROP_COUNT0 + 12'(p));
     end
     wait_quiet();
+
+    // Reset in each rotation phase as backlogged channels come ready
+    // Every pulse has the same length, so the rotation phase that a reset
+    // meets follows from its distance to the last one, and two rounds of
+    // distances 0 to 3 give each channel two turns in the last cycle before
+    // the reset reaches the partition. chan_ready rises in the cycle before
+    // rst_n falls, so that no earlier turn takes the backlog.
+    chan_latency_min = 8;
+    chan_latency_max = 40;
+    chan_ready_lag   = 2;
+    gen_rate_pct     = 80;
+    for (int it = 0; it < 8; it++) begin
+      for (int c = 0; c < 16; c++) begin
+        chan_force_low[c] = 1;
+      end
+      gen_on = 1;
+      wait_cycles(pick(60, 120));
+      while ((cycle + 1 - reset_fall_cycle) % 4 != it % 4) begin
+        tick();
+      end
+      for (int c = 0; c < 16; c++) begin
+        chan_force_low[c] = 0;
+      end
+      reset_pulse(0, 1);
+      wait_ready_after_reset();
+      check_first_access();
+    end
+    gen_on = 0;
+    wait_quiet();
+    chan_ready_lag = 0;
   endtask
 
   // Backpressure on every interface at once
@@ -2677,6 +2739,8 @@ module rcs_tb;
     host_req_data  = '0;
     host_cpl_ready = 0;
     reset_low_cycles     = 0;
+    reset_fall_cycle     = 0;
+    entry_capture_due    = 0;
     awaiting_ready       = 0;
     first_accept_pending = 0;
     last_progress        = 0;
@@ -2723,6 +2787,7 @@ module rcs_tb;
     for (int c = 0; c < 16; c++) begin
       done_wait[c]     = 0;
       done_wait_max[c] = 0;
+      entry_hold[c]    = 0;
     end
     window_accepts     = 0;
     window_completions = 0;

@@ -45,6 +45,7 @@ module rcs_tb_channel
   int unsigned  low_count;
   bit           ready_last;
   bit           reset_seen;
+  int unsigned  reset_cycles;
 
   initial begin
     int unsigned seed;
@@ -61,6 +62,7 @@ module rcs_tb_channel
     low_count     = 0;
     ready_last    = 0;
     reset_seen    = 0;
+    reset_cycles  = 0;
     ready         = 0;
     done_valid    = 0;
     done_data     = '0;
@@ -132,11 +134,18 @@ module rcs_tb_channel
     bit          ready_now;
     int unsigned stale;
 
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+
     // Reset drops the work unless the channel is told to keep running
     if (!rst_n && !chan_keep_on_reset) begin
       drop_all();
       room       = pick(chan_room_min, chan_room_max);
-      ready      = 0;
+      // A channel that takes rst_n through its own synchronizer keeps its
+      // ready for chan_ready_lag cycles, which lets selections go on until
+      // the reset reaches the partition.
+      if (reset_cycles > chan_ready_lag) begin
+        ready = 0;
+      end
       ready_last = 0;
       done_valid = 0;
       work_count = 0;

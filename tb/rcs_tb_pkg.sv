@@ -15,6 +15,7 @@ package rcs_tb_pkg;
   int unsigned chan_done_gap_pct  = 0;
   int unsigned chan_bogus_permil  = 0;
   bit          chan_keep_on_reset = 0;
+  int unsigned chan_ready_lag     = 0;
   bit          chan_force_low [16];
   int unsigned chan_bogus_once [16];
   bit          hold_rtag [2048];
