@@ -296,24 +296,38 @@ clock port, ``clk``, which carries ``core_clk`` in func and bist and
 early by the partition's own insertion delay, and flat timing checks the
 result. The clock root is at the centre of the north strip.
 
-In the built top the register tree is held back by three buffer stages at
+In the built top the register tree is held back by five buffer stages at
 its root. Every SRAM and partition clock pin has a driver of its own, fed
 from the tree net whose arrival suits it, and each feed is judged at both
-SS and FF, because a feed with long wires gains less than the tree at the
-fast corner. An SRAM leads its nearest leaf by 40 ps, which meets the macro
-input hold of review finding R10. A partition pin leads the top registers on
-its port paths by the partition's mean register arrival (175.6 ps at SS,
-114.4 ps at FF, from the views of the partition's final database timed on
-its extracted SPEF), and the feed aims 6 ps ahead of that, so that the
-channel inputs keep their hold at FF. The views are written on the SPEF of
-the final extraction; timed after an extraction in the same session, the
-wires lost their resistance and the figures were 124.2 and 74.8 ps.
+SS and FF, because a feed stage gains less than the tree at the fast corner.
+An SRAM leads its nearest leaf by 40 ps, which meets the macro input hold of
+review finding R10. A partition pin leads the top registers on its port
+paths by the partition's boundary latency, the mean clock arrival of the
+partition registers on the ports that the top connects to its own registers
+(``bist_``, ``cfg_``, ``cpl_``, ``credit_``, ``disp_`` and ``retire_``). The
+views of the partition's final database give it as 167.7 ps at SS and
+110.0 ps at FF, 7.9 and 4.4 ps below the mean over all its registers. The
+feed aims 6 ps ahead of that, so that the channel inputs keep their hold at
+FF. The views are written on the SPEF of the final extraction.
+
+The outer partitions' pins stand about 190 um from the clock multiplexer.
+Their feeds are gate bound (about 29 ps of gate and 6 ps of wire a BUFx24
+stage at SS), so their lead comes from holding back the register tree. With
+three stages (runs r09 to r13) ``u_quad0`` and ``u_quad3`` were clocked 34 to
+41 ps late at both corners.
+
+The mean clock arrival of a partition's boundary registers must lie within
+15 ps of that of the top registers on the same paths, at SS and at FF, timed
+flat on the extracted wires without derates. The early clock stage holds
+each partition pin within 15 ps of its target on estimated wires, and the
+boundary clock check judges the final layout.
 
 The views assume a transition at the partition's ``clk`` pin of 18 ps at
-SS, 14 ps at TT and 11 ps at FF, which the top's clock drivers meet (at
-most 17.2 and 10.2 ps at SS and FF in runs r12 and r13). Their setup and hold constraints include the 5% OCV
-of the partition's own paths. The model writer leaves the derates out, so
-the constraints are found again with them and written into the views.
+SS, 14 ps at TT and 11 ps at FF, and the top's clock drivers must meet it in
+every mode. The boundary clock check reads the transition at the four pins
+on the final top. Their setup and hold constraints include the 5% OCV of the
+partition's own paths. The model writer leaves the derates out, so the
+constraints are found again with them and written into the views.
 
 No clock gate is used in this release. Registers that hold their value do so
 through an enable on their data input, so every flop is clocked in every
@@ -505,6 +519,19 @@ near the test pins, intake and the slot map macro west of centre under the
 ``host_req_`` pins, and the eight reorder banks in four facing pairs at the
 centre, with the crossbar and drain under the ``host_cpl_`` pins. A 256x32
 macro is 8.36 x 42.0 um, so it stands upright in the 70 um strip.
+
+The east third of the strip holds the reorder buffer's own logic, the 2,048
+done flags with their head lookups (about 17,000 cells, 95% of them east of
+x = 300 um in the placement of run r13). Its wide links are to the eight
+bank wrappers beside the reorder macros (397 nets, mean x 255 um), the
+crossbar (167 nets, mean x 317 um) and the completion link (54 nets, mean x
+279 um). None of them is to the east, and the unit has only seven nets to the
+partitions. The slot map with its pin counters (18,000 cells) and the intake
+(7,900 cells) fill the west half and the centre, next to the ``host_req_``
+pins that they serve, so the east end is the free area nearest the reorder
+macros, and the done flags are placed there. Their bank links run 60 to
+120 um. ``flow/rcs_top/unit_places.tcl`` lists the units' places and the
+focus unit's nets for a database.
 
 The built die of run r06 follows the synthesized partition (104.76 x
 136.08 um at 55% utilization, run r05). It is 451.01 x 213.03 um (2.12:1)
