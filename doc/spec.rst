@@ -316,11 +316,18 @@ stage at SS), so their lead comes from holding back the register tree. With
 three stages (runs r09 to r13) ``u_quad0`` and ``u_quad3`` were clocked 34 to
 41 ps late at both corners.
 
-The mean clock arrival of a partition's boundary registers must lie within
-15 ps of that of the top registers on the same paths, at SS and at FF, timed
-flat on the extracted wires without derates. The early clock stage holds
-each partition pin within 15 ps of its target on estimated wires, and the
-boundary clock check judges the final layout.
+After the multiplexer the register tree's delay is 1.60 times as long at SS
+as at FF, and a feed's together with the partition's boundary latency 1.51
+times (run r14), so no feed lines a partition up with the top at both
+corners. The feeds line the partitions up at FF, where the hold at their
+inputs is at stake, and leave them early at SS, where the paths into them
+keep over 140 ps of setup slack (flat timing of run r13). The mean clock
+arrival of a partition's boundary registers must therefore lie within 15 ps
+of that of the top registers on the same paths at FF, and between 30 ps
+earlier and 15 ps later at SS, timed flat on the extracted wires without
+derates. The early clock stage holds each partition pin within the same
+bounds of its target on estimated wires, and the boundary clock check
+judges the final layout.
 
 The views assume a transition at the partition's ``clk`` pin of 18 ps at
 SS, 14 ps at TT and 11 ps at FF, and the top's clock drivers must meet it in

@@ -23,8 +23,11 @@ MODES         = ("func", "bist", "shift")
 VIEW_LIBS     = {"SS": "rcs_quad_slow.lib", "TT": "rcs_quad_typical.lib", "FF": "rcs_quad_fast.lib"}
 
 # Mean clock arrival at a partition's boundary registers against that of the
-# top registers on the same paths, in ps, either sign
+# top registers on the same paths, in ps: within the limit either way at FF,
+# and at SS no later than the limit and no earlier than the lead, since the
+# top's tree and the partition's feed and tree scale apart between corners
 SKEW_LIMIT_PS = 15.0
+SKEW_LEAD_PS  = {"SS": 30.0, "FF": 15.0}
 
 # ============================================================================
 # Sessions
@@ -134,8 +137,10 @@ def judge_skew(corner, code, path, limit):
         rows.append((copy, corner, len(sides["top"]), top, len(sides["partition"]), inside, skew,
                      min(sides["partition"]) - max(sides["top"]), max(sides["partition"]) - min(sides["top"]),
                      pins[copy], inside - pins[copy]))
-        if abs(skew) > limit:
-            reasons.append(f"skew {corner}: {copy} partition registers {skew:+.1f} ps from the top's (at most {limit:.0f})")
+        lead = SKEW_LEAD_PS.get(corner, limit)
+        if skew > limit or skew < -lead:
+            reasons.append(f"skew {corner}: {copy} partition registers {skew:+.1f} ps from the top's "
+                           f"(from -{lead:.0f} to +{limit:.0f})")
     return rows, reasons
 
 
@@ -178,7 +183,8 @@ def summary(skew_rows, slew_rows, reasons, limits):
     for row in skew_rows:
         lines.append(f"{row[0]:<8} {row[1]:<6} {row[2]:>8d} {row[3]:>9.1f} {row[4]:>9d} {row[5]:>9.1f} "
                      f"{row[6]:>+7.1f} {row[7]:>+9.1f} {row[8]:>+9.1f} {row[9]:>8.1f} {row[10]:>7.1f}")
-    lines += ["", f"Skew limit {SKEW_LIMIT_PS:g} ps either way. Pair min and max bound any partition register "
+    lines += ["", f"Skew from -{SKEW_LEAD_PS['SS']:g} to +{SKEW_LIMIT_PS:g} ps at SS and within "
+                  f"{SKEW_LIMIT_PS:g} ps either way at FF. Pair min and max bound any partition register "
                   "against any top register on its paths. Clk pin is the arrival at the partition clock net's "
                   "first load inside, and inside the partition registers' mean latency from there.", ""]
     lines.append("Transition at the partition clock pins, ps (views written with "
@@ -218,7 +224,8 @@ def selftest(limits):
     for name in cases:
         path = os.path.join(folder, name)
         if name.startswith(("good_skew", "bad_skew")):
-            _, reasons = judge_skew("SS", 0, path, SKEW_LIMIT_PS)
+            corner = "FF" if "_ff" in name else "SS"
+            _, reasons = judge_skew(corner, 0, path, SKEW_LIMIT_PS)
         else:
             _, reasons = judge_slew(("func", "FF"), 0, path, limits)
         expected_pass = name.startswith("good")

@@ -359,18 +359,26 @@ dict for {name driver} $drivers {
     [dict get $arrival SS] [dict get $arrival FF] [dict get $target SS] [dict get $target FF]]
 }
 # A partition clocked away from the top registers on its port paths pays in
-# hold buffers at its inputs (late) or its outputs (early). Each partition
-# pin must lie within quad_pin_limit_ps of its target at both corners.
+# hold buffers at its inputs (late) or its outputs (early). After the
+# multiplexer the register tree's delay is 1.60 times as long at SS as at
+# FF, a feed's with the partition's boundary latency 1.51 times (run r14),
+# so no feed lines a partition up at both corners. The feeds line it up at
+# FF, where the hold at its inputs is at stake, and leave it early at SS,
+# where the paths into it keep over 140 ps of setup slack. A partition pin
+# must lie within quad_pin_limit_ps of its target at FF, and at SS between
+# quad_pin_lead_ps early and quad_pin_limit_ps late.
 set quad_pin_limit_ps 15.0
+set quad_pin_lead_ps  30.0
 set missed {}
 dict for {name pin} $quad_clocks {
   set arrival [clock_arrival_at "$name/clk"]
   set target  [dict get $targets $name]
   foreach corner {SS FF} {
     set error [expr {[dict get $arrival $corner] - [dict get $target $corner]}]
-    puts [format "cts: %s clock pin %+.1f ps from its target at %s (at most %.1f)" \
-      $name $error $corner $quad_pin_limit_ps]
-    if {abs($error) > $quad_pin_limit_ps} {
+    set early [expr {$corner eq "SS" ? $quad_pin_lead_ps : $quad_pin_limit_ps}]
+    puts [format "cts: %s clock pin %+.1f ps from its target at %s (from -%.1f to +%.1f)" \
+      $name $error $corner $early $quad_pin_limit_ps]
+    if {$error > $quad_pin_limit_ps || $error < -$early} {
       lappend missed [format "%s %+.1f ps at %s" $name $error $corner]
     }
   }
