@@ -58,7 +58,14 @@ early-top: $(TOP_BUILD)/1_synth.v
 # ============================================================================
 
 .PHONY: ci check-floorplan
-ci: check-rtl early check-floorplan
+ci: check-rtl early check-floorplan selftests
+
+# The own checks' self-tests that need no build
+.PHONY: selftests
+selftests:
+	python3 scripts/check_results.py --selftest
+	python3 scripts/unit_sizes.py --selftest
+	python3 scripts/boundary_clock.py --view-slew "SS=$(call view_clock_slew,slow) TT=$(call view_clock_slew,typical) FF=$(call view_clock_slew,fast)" --selftest
 
 check-floorplan: $(QUAD_BUILD)/4_1_global_place.odb
 	python3 scripts/check_floorplan.py --level rcs_quad --odb $<

@@ -22,9 +22,11 @@ with the partition inside.
 levels, and ``make handoff-doc HANDOFF_RUN=rNN`` writes the generated parts
 of these notes (pin tables, layout pictures and clock figures) from the same
 databases. Every figure below that was measured on a database names its run.
-The layouts of run r13 are the current ones. The partition is the layout of
-run r05 with its views written again in r13, and the top was rebuilt in r13.
-Both levels end ``SIGNOFF PASS`` in run r13.
+The layouts of run r14 are the current ones. The partition is the layout of
+run r05 with its views written again in r14, and the top was rebuilt in r14
+from the same placement as r13 with a new clock tree. Both levels end
+``SIGNOFF PASS`` in run r14. Figures measured on r13 are named so; the
+floorplan, pins and placement are the same in both runs.
 
 The hand-off set is listed below, one folder per level.
 
@@ -288,6 +290,9 @@ worst path out of a partition           +170.7 ps       +7.9 ps
 worst path in the design                +13.5 ps        +4.3 ps
 ======================================  ==============  ==============
 
+Flat timing of run r14 gives +17.5 ps of setup and +4.4 ps of hold for the
+worst path in the design; its boundary paths were not read out again.
+
 5 Clocks
 ========
 
@@ -305,16 +310,18 @@ core_clk     1,111 ps    func, bist  every register and macro
 scan_clk     10 ns       shift       scan shift through the clock multiplexer
 ===========  ==========  ==========  =========================================
 
-The register tree of the top grows from the multiplexer and, in run r13, is
-held back by three BUFx24 stages at its root, which the SRAM and partition
-feeds do not pass. Every SRAM and partition clock pin has a BUFx12f driver
-of its own beside the pin (the early feeds), fed from the tree net whose
-arrival suits it. An SRAM clock pin is aimed 40 ps ahead of its nearest leaf,
-which meets the 63 ps of hold at a macro input. A partition's clock pin is
-aimed ahead of the top registers on its port paths by the partition's mean
-register arrival (175.6, 136.7 and 114.4 ps at SS, TT and FF, from the
-partition's views), so that registers on both sides of a partition port see
-one clock.
+The register tree of the top grows from the multiplexer and is held back by
+five BUFx24 stages at its root, which the SRAM and partition feeds do not
+pass. Every SRAM and partition clock pin has a BUFx12f driver of its own
+beside the pin (the early feeds), fed from the tree net whose arrival suits
+it. An SRAM clock pin is aimed 40 ps ahead of its nearest leaf, which meets
+the 63 ps of hold at a macro input. A partition's clock pin is aimed ahead
+of the top registers on its port paths by the partition's boundary latency,
+the mean clock arrival of its registers on the ports that the top connects
+to its own registers (167.7, 131.1 and 110.0 ps at SS, TT and FF, from the
+partition's views). The top's tree scales more between FF and SS than a feed
+with the partition's tree, so the feeds line the partitions up at FF and
+leave them up to 30 ps early at SS (specification section 7).
 
 The partition's views assume a transition at its ``clk`` pin of 18 ps at SS,
 14 ps at TT and 11 ps at FF. The top's own timing models are written with the
@@ -327,7 +334,7 @@ gives the transitions measured on the final top.
 .. note::
 
    The figures of this table follow the top's clock tree and change with
-   every rebuild of it. They are those of run r13, and the table is written
+   every rebuild of it. They are those of run r14, and the table is written
    again by ``make handoff-doc`` from the new final database.
 
 The table below gives the clock arrival at the registers and clock pins of
@@ -343,11 +350,15 @@ on the typical-only SRAM views and are estimates.
 
 .. include:: integration/clock_figures.rst
 
-In run r13 the registers of the outer partitions lie well behind the mean of
-the top's registers at every corner, and those of the inner two slightly
-ahead of it. The early feeds of the outer partitions could not reach their
-targets, and the difference is paid for in hold buffers at the partitions'
-inputs. The sign-off and flat timing pass with it.
+In run r14 the mean of all of a partition's registers lies within 2 ps of
+the mean of the top's registers at SS for three partitions and 12.2 ps
+behind it for ``u_quad3``. The boundary clock check measures what the
+feeds aim at, the partition registers on the paths across its ports
+against the top registers on the same paths: at FF they lie -0.1, -7.7,
+-1.1 and +13.9 ps from the top's (within 15 ps), and at SS -14.7, -17.0,
+-10.9 and +1.8 ps (within 30 ps early and 15 ps late). In run r13 the outer
+partitions' boundary registers lay 23 to 38 ps behind the top's at both
+corners.
 
 6 Reset
 =======
@@ -576,14 +587,14 @@ u_quad3     +266.3 ps         ``bist_mode``, through 7 buffers
 ==========  ================  =================================
 
 The pictures below mark these cells on the final layouts. The top's was drawn
-by ``flow/common/test_image.tcl`` from the final database of run r13, with
+by ``flow/common/test_image.tcl`` from the final database of run r14, with
 cells other than the marked ones hidden. The partitions are drawn as their
 abstracts, and their contents are in the second picture.
 
 .. figure:: rcs_top_test_layout.png
    :width: 100%
 
-   Top of run r13 with the BIST controller and broadcast (green), the BIST
+   Top of run r14 with the BIST controller and broadcast (green), the BIST
    logic of the nine SRAM wrappers (yellow), and the scan routes from the west
    pins to the first flops of the top's chains and to the partitions' north
    edges (cyan in, magenta out).
@@ -591,7 +602,7 @@ abstracts, and their contents are in the second picture.
 .. figure:: rcs_quad_test_layout.png
    :width: 60%
 
-   Partition of run r13 (layout of run r05) with the BIST port registers and
+   Partition (layout of run r05, drawn in run r14) with the BIST port registers and
    their broadcast to the four banks (green), each wrapper's BIST logic beside
    its bank (yellow), and the scan ports with the first (cyan) and last
    (magenta) flops of the 20 chains along the north edge.
@@ -758,7 +769,7 @@ unreadable file).
 ``make handoff`` runs the self-test and then the check on the hand-off GDS,
 and stops if either fails.
 
-On run r13 the check passed. The partition is placed at x = 3.888, 116.640,
+On runs r13 and r14 the check passed. The partition is placed at x = 3.888, 116.640,
 229.392 and 342.144 um, y = 6.210 um, and its hierarchy holds 12,092,460
 distinct shapes in both files. In the top's stream, 184 of the partition's
 cells (standard cells and vias) hold each of their shapes twice, since the

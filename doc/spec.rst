@@ -477,8 +477,10 @@ appear on ``mbist_done`` and ``mbist_fail``.
 --------------
 
 The partition outline follows from the first size estimate at 53%
-utilization, counting macros and standard cells together. The figures are
-replaced by those of the first synthesis.
+utilization, counting macros and standard cells together. The figures below
+were replaced by those of the first synthesis: the built partition of run
+r05 is 104.76 x 136.08 um (14,256 um2, within the outline goal of
+14,300 um2), 55.2% utilized after routing.
 
 ================================  ==================================
 Item                              Estimate
@@ -563,7 +565,7 @@ Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power.
 A third of the M7 tracks is reserved for buses of the chip top that cross the
 block. M7 runs vertically, and the reservation is made by M7 routing
 blockages 4 um wide on a 12 um pitch over the whole die, 32 bands in all on
-the estimated die and 38 on the built one.
+the estimated die and 38 on the built one (run r06 onward).
 Each band blocks 4 um of every 12 um, so one third of the M7 tracks at their
 64 nm pitch. Every top-level signal between the strip and a partition enters the
 partition's north edge from the strip, so no signal needs M7 over a

@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/rcs_top/clock_figures.tcl (make handoff-doc) from the final
-.. database and extraction of run r13. Do not edit.
+.. database and extraction of run r14. Do not edit.
 
-.. list-table:: Clock figures of run r13, in ps from the clock port
+.. list-table:: Clock figures of run r14, in ps from the clock port
    :header-rows: 1
    :widths: 9 6 11 8 7 11 15 15 8
 
@@ -20,55 +20,55 @@
      - Partition clock pin transition, most
    * - ``core_clk``
      - SS
-     - 445.1 to 487.9
-     - 464.3
-     - 42.8
-     - 398.4 to 423.2
-     - 326.8, 274.2, 276.2, 336.7
-     - +38.1, -14.6, -12.5, +48.0
-     - 17.2
+     - 483.9 to 522.4
+     - 501.2
+     - 38.5
+     - 437.6 to 491.4
+     - 324.2, 323.6, 325.2, 337.8
+     - -1.4, -2.0, -0.4, +12.2
+     - 17.1
    * - ``core_clk``
      - TT
-     - 340.3 to 381.2
-     - 356.9
-     - 40.9
-     - 308.8 to 326.3
-     - 257.2, 213.5, 215.4, 266.5
-     - +37.0, -6.7, -4.8, +46.3
-     - 12.6
+     - 370.9 to 408.5
+     - 386.5
+     - 37.6
+     - 335.7 to 380.6
+     - 255.4, 251.1, 252.6, 267.5
+     - +5.6, +1.3, +2.8, +17.7
+     - 12.4
    * - ``core_clk``
      - FF
-     - 282.0 to 323.3
-     - 297.6
-     - 41.3
-     - 258.1 to 271.7
-     - 217.5, 179.3, 181.1, 226.1
-     - +34.4, -3.8, -2.0, +42.9
-     - 10.2
+     - 308.3 to 346.4
+     - 323.1
+     - 38.1
+     - 278.7 to 318.5
+     - 216.4, 210.5, 211.9, 227.4
+     - +7.7, +1.8, +3.2, +18.6
+     - 10.1
    * - ``scan_clk``
      - SS
-     - 488.1 to 530.9
-     - 507.3
-     - 42.8
-     - 441.3 to 466.1
-     - 369.7, 317.1, 319.2, 379.7
-     - +38.1, -14.6, -12.5, +48.0
-     - 17.2
+     - 543.8 to 582.2
+     - 561.1
+     - 38.4
+     - 497.5 to 551.3
+     - 384.1, 383.5, 385.1, 397.7
+     - -1.4, -2.0, -0.4, +12.2
+     - 17.1
    * - ``scan_clk``
      - TT
-     - 365.4 to 406.3
-     - 382.0
-     - 40.9
-     - 333.9 to 351.4
-     - 282.3, 238.6, 240.5, 291.6
-     - +37.0, -6.7, -4.8, +46.3
-     - 12.6
+     - 407.8 to 445.5
+     - 423.4
+     - 37.7
+     - 372.6 to 417.5
+     - 292.3, 288.0, 289.5, 304.4
+     - +5.6, +1.3, +2.8, +17.7
+     - 12.4
    * - ``scan_clk``
      - FF
-     - 296.5 to 337.8
-     - 312.0
-     - 41.3
-     - 272.5 to 286.1
-     - 232.0, 193.8, 195.6, 240.6
-     - +34.4, -3.8, -2.0, +42.9
-     - 10.2
+     - 331.9 to 370.0
+     - 346.7
+     - 38.1
+     - 302.3 to 342.1
+     - 240.0, 234.1, 235.5, 251.0
+     - +7.7, +1.8, +3.2, +18.6
+     - 10.1
