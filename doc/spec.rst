@@ -735,9 +735,9 @@ rcs_top     47,000      70,500      47,031       1.00
 ==========  ==========  ==========  ===========  ================
 
 In run r13 the size check judged the earlier planned sizes of 48,000 and
-32,000 cells (bars of 72,000 and 48,000), twice the estimates, and passed. No
-sign-off run has judged the present planned sizes yet, so the ratios above
-are computed from the counts of run r13. The top's 48,120 logic cells of run
+32,000 cells (bars of 72,000 and 48,000), twice the estimates, and passed.
+Run r14 is the first to judge the present planned sizes, with the same
+synthesized counts, and passed at both levels. The top's 48,120 logic cells of run
 r06 were over its earlier bar of 48,000, and the RTL change of commit 28ea01d
 (section 15.3) brought them to 47,031.
 

@@ -31,6 +31,7 @@ r10    rcs_top     ECO attempts   .         .       -1.5     .         .      . 
 r11    rcs_top     GDS, sign-off  +19.1     0       +4.2     0         0      56,533      7,812 (cells)
 r12    rcs_top     clean build    +4.9      0       +4.0     0         0      57,085      7,858 (cells)
 r13    rcs_top     GDS, sign-off  +13.5     0       +4.3     0         0      57,069      7,853 (cells)
+r14    rcs_top     GDS, sign-off  +17.5     0       +4.4     0         0      56,978      7,846 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -55,7 +56,10 @@ The records below give cause, fix and figures.
   levels rebuilt by make signoff from a clean checkout, both SIGNOFF PASS)
 * r13_views_derated.rst (derated check arcs and a clock edge in the
   partition's views, top rebuilt, flat timing passes, new bench checks)
+* r14_boundary_clock.rst (partition clock feeds lined up with the top's
+  registers at FF, boundary skew and clock pin transition checked, padding
+  of every ECO cell, a reset bench step for the bank enable mutant)
 
-For r05 to r13 the figures are sign-off's on extracted parasitics, the
+For r05 to r14 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out.

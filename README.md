@@ -9,68 +9,102 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-![Routed top level, run r13](runs/rcs_top_routed.png)
+<img src="runs/rcs_top_routed.png" alt="Routed top level, run r14" width="480">
+
+The routed top of run r14: the four partitions in a row along the south,
+the north strip with the slot map and reorder SRAMs, and the BIST
+controller at its west end.
+
+## Targets and measured results
+
+The figures below come from runs r05 (partition layout) and r14 (top
+layout and both sign-off runs), at commit f5dc9f1 (flow, RTL and bench; later commits change documents, the CI target and this file).
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold; top +17.5 ps setup at SS, +4.4 ps hold at FF in every mode (partitions by their views); flat +17.5 ps setup, +4.4 ps hold | r05, r14 |
+| Reads returned per 1,000 cycles | at least 950 | 998 | r14, bench test=workload |
+| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r14, bench test=phases |
+| March on all 25 macros | within 6,000 cycles | 5,139 | r14, bench test=bist |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r06 onward |
+| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r05, r14 |
+| Partition utilization | 53% | 55.2% routed | r05 |
+| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | r05, r14 |
+| SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | r05, r08 |
+| Partition IR drop | at most 1.0% | 0.744% | r05 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | r14 |
+| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,418 and 51,142 synthesized, 212,814 in all: not met | r05, r14 |
+| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,547 and 47,031 without buffers and ties | r05, r14 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r14 |
+
+The design does not meet the requirements' cell estimate. The partition stays
+above its estimate even at the smallest legal window depth (W = 4), the
+top's excess lies in the slot map's pin counters and tag compares and in the
+reorder buffer's 2,048 done flags with their head lookups, and every flop of
+the kit has only an inverted output. The planned sizes that the size check
+reads (40,000 cells for the partition, 47,000 for the top) follow
+the first synthesis of each level. Specification section 15 gives the sizes
+by unit.
 
 ## Status
 
 Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
-`SIGNOFF PASS` (run r13, runs/r13_views_derated.rst). The partition
-`rcs_quad` passes with 28 checks and the layout and figures of run r05.
-The top `rcs_top` passes with 30 checks: +13.5 ps setup at SS, +4.3 ps
-hold at FF in every mode, no pin over the slew limit (worst 286.2 ps, the
-partitions' input pins included), 34.2 ps of clock slew at TT, DRC 0, LVS,
-equivalence, drop 1.21% VDD and 1.11% VSS, and size. Every own check
-passes, flat timing included (+13.5 ps setup, +4.3 ps hold).
+`SIGNOFF PASS` in run r14 (runs/r14_boundary_clock.rst). The partition
+`rcs_quad` passes with 29 checks on the layout of run r05, the outline goal
+included. The top `rcs_top` passes with 30 checks: +17.5 ps setup at SS,
++4.4 ps hold at FF in every mode, no pin over the slew limit (worst
+285.5 ps), 33.1 ps of clock slew at TT, DRC 0, LVS, equivalence, drop
+1.21% VDD and 1.11% VSS, size and the outline goal. Every own check passes
+on run r14, the boundary clock check and flat timing included, and
+`make handoff` writes every view with the top's GDS checked to hold the
+four partition layouts.
 
-Run r13 is the first whose partition views carry the 5% on-chip
-variation in their setup and hold constraints (commit 0bd804a). The
-model writer sets the SDC's derates aside, so the views until r12 held
-nominal constraints, and their clock pin had a sharp edge. At FF they
-asked 9 to 13 ps too little hold, and r12's flat timing failed hold by
-3.2 ps where its sign-off read +6.2 ps at the same pin. The top of r13 was
-rebuilt from the floorplan on the new views in the main build folder; the
-last build from a clean checkout is r12's. The bench gained checks that
-catch seven of the nine mutants that had survived (commit f0bfb19); three
-survive, argued in the run record. Other known weaknesses are listed there:
-the early clock stage leads two partitions by less than their insertion
-delay, and the ECO's DRT-1231 handling moves a cell rather than removing
-the router's cause. The only open item in `signoff/pending` is the locked
-planned cell counts, which are twice the specification's estimates.
+Closed in run r14:
+
+* The partition clock feeds line each partition's boundary registers up
+  with the top registers on the same paths at FF (within 13.9 ps) and leave
+  them at most 17.0 ps early at SS; in r13 the outer partitions lay 23 to
+  38 ps late at both corners. The register tree is held back by five
+  stages, and the feeds aim at the partition's boundary latency.
+  `scripts/boundary_clock.py` measures the skew flat and reads the
+  transition at the partition clock pins (at most 17.1, 12.4 and 10.1 ps
+  at SS, TT and FF against the views' 18, 14 and 11 ps).
+* Every new or resized ECO cell is padded by one site, those in a fence's
+  group too.
+* A reset bench step catches the bank wrapper mutant that survived r13;
+  the partition's mutants are 29 of 30.
+* The specification and these notes state the corrected planned sizes
+  (40,000 and 47,000 cells), with the requirements' estimate kept as a
+  miss; doc/integration.rst holds the hand-off notes.
+
+Open:
+
+* No clean-checkout `make signoff` has been run since r12, and
+  `signoff run --release` has not been run at either level. The release
+  rests on both.
+* The ECO router's DRT-1231 stop of runs r10 and r11 is not traced; the
+  handling that moves an unchanged cell stays as a guard
+  (`eco-drt-1231` in signoff/pending).
+* Hold buffers at the partitions' channel inputs rose from 444 to 761,
+  while the total fell by 132 (record r14, section 3).
+* Two mutants survive, argued in record r13: one equivalent at the ports,
+  one that needs `mbist_mode` to change outside reset.
 
 ## RTL freeze
 
 The RTL was frozen at commit 1bcc515. One change followed, at commit
 28ea01d, for the reason written in its commit: the size check of run r06
-(48,120 logic cells against 48,000). It stores registers that drive ports,
-macros or registers inverted, since the kit's flops have only an inverted
-output, and brings the top to 47,031 logic cells. The top of run r08 and
-the figures below come from it; the partition's RTL is unchanged since
-1bcc515.
-
-## Targets and measured results
-
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold (sign-off); top +13.5 ps setup, +4.3 ps hold at FF in every mode (sign-off, partitions by their views); flat +13.5 ps setup, +4.3 ps hold | runs r05, r13 |
-| Reads returned per 1,000 cycles | at least 950 | 998 | bench run test=workload |
-| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | bench run test=phases, `scripts/check_results.py` |
-| March on all 25 macros | within 6,000 cycles | 5,139 | bench run test=bist |
-| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | runs r08, r09 |
-| Partition utilization | 53% | 55.2% routed | run r05 |
-| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | runs r05, r08 |
-| SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | runs r05, r08 |
-| Partition IR drop | at most 1.0% | 0.744% | run r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | run r13 |
-| Partition cells | about 24,000 | 40,418 synthesized, 42,934 placed | run r05 |
-| Top cells | about 16,000 | 51,155 synthesized, 47,031 without buffers and ties | run r08 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 28 of 30 and 20 of 20 | run r13 sign-off |
+(48,120 logic cells against a bar of 48,000 at the time). It stores
+registers that drive ports, macros or registers inverted, since the kit's
+flops have only an inverted output, and brings the top to 47,031 logic
+cells. The partition's RTL is unchanged since 1bcc515.
 
 ## Tools
 
 The project needs, on the PATH: `signoff` (the sign-off command, which
-judges every check), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, OpenSTA (`sta`), Verilator, Icarus
-Verilog, KLayout and Python 3.
+judges every check, and whose SIGNOFF PASS alone is a sign-off), Yosys with
+read_slang, OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
+platform, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and Python 3.
 `make model` also needs rumur (Debian package `rumur`) and a C compiler.
 
 ## Use
@@ -78,22 +112,25 @@ Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check (about 20 minutes) |
+| `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check; the own checks' self-tests that need no build (about 8 minutes on this machine) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make quad-final quad-views` | the partition from RTL to GDS and its abstract, timing views and parasitics for the top (about 35 minutes on 8 threads) |
 | `make top-final` | the top from RTL to GDS, with the early clock stage and the two routed ECO passes (about 3 hours on 8 threads, up to 22 GB) |
 | `make -k signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `make own-checks` |
-| `make own-checks` | the floorplan check on both final databases, `scripts/check_results.py`, the gate-level simulations and flat timing |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in build/handoff, with checksums |
+| `make own-checks` | the floorplan check on both final databases, `scripts/check_results.py`, the gate-level simulations, flat timing and the boundary clock check |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, per-mode SDC and pin lists of both levels in build/handoff, with checksums; fails unless the top's GDS holds the four partition layouts |
+| `make handoff-doc HANDOFF_RUN=rNN` | the generated parts of doc/integration.rst: pin tables, clock figures and the marked layout pictures |
+| `make doc-sizes SIZE_RUN=rNN` | the unit size tables of specification section 15 |
 | `make quad-timing`, `make top-timing` | per-mode timing reports at SS and FF |
 
 ## Documents
 
 | File | Content |
 |---|---|
-| doc/spec.rst | the design specification, with floorplan, clocking and budgets |
+| doc/spec.rst | the design specification, with floorplan, clocking, budgets and sizes |
 | doc/interface.rst | ports, packets, registers and transfer rules |
-| doc/design_review.rst | review findings and their fixes |
+| doc/integration.rst | integration notes: outline, pins, budgets, clocks, power, M7 reservation, BIST and scan in the floorplan, views |
+| doc/design_review.rst | review findings, their fixes and what covers them |
 | doc/formal.rst | the protocol models, what they check and what they leave out |
 | runs/README.rst | the table of runs and a record of each |
 
@@ -105,8 +142,12 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r13) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r13): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.209%, VSS 0.730 + 1.113% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r13) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r13) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r13): +13.5 ps setup at SS, +4.3 ps hold at FF in every mode. Run r12 failed hold by 3.2 ps in the shift mode at FF, on views without derated check arcs |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r14) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r14): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r14) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r14) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r14): +17.5 ps setup at SS, +4.4 ps hold at FF in every mode |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r14): skew -0.1, -7.7, -1.1 and +13.9 ps at FF, -14.7, -17.0, -10.9 and +1.8 ps at SS; pin transition at most 17.1, 12.4 and 10.1 ps. Failed run r13 (+37.6 ps) |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape (run by `make handoff`) | PASS (runs r13 and r14) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r14): 4,818 M7 shapes, none in a band |
+| `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r13 statistics; synthesis unchanged since) |
