@@ -13,7 +13,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R10 come from that review, and rows S1 to S4 from a
 second reading of the plan against the interface. Every fix is part of the
 Smolikas-RCS design specification. The test names are those of the
-self-checking testbench. Every bench run named below passed in run r13, in
+self-checking testbench. Every bench run named below passed in runs r13 and r14, in
 the bench check of both levels' sign-off on the RTL and in its gatesim check
 on the synthesized and final netlists. The table gives each finding with its
 fix and the test or run that covers it.
@@ -111,7 +111,7 @@ fix and the test or run that covers it.
      - first synthesis (runs r01 and r02), 6,969 flops at W = 4, so 20
        chains. It still missed the estimate with 40,350 cells, and the
        outline grew to 104 x 137 um. ``scripts/check_floorplan.py``
-       chain count and length (run r13), PASS on both final databases with
+       chain count and length (runs r13 and r14), PASS on both final databases with
        chains of at most 349 flops in the partition and 359 at the top
    * - R10
      - A macro input needs 63 ps of hold at the fast corner, more than a
@@ -119,10 +119,11 @@ fix and the test or run that covers it.
      - minor
      - Macro clock pins are made to arrive early, or a hold-buffer channel is
        kept on each pin side. About 1,500 hold cells are counted.
-     - top sign-off (run r13), worst hold +4.3 ps at FF, on a reorder
-       wrapper's write data register into its macro, with 444 hold buffers
-       at SRAM or partition inputs after the tree. Partition sign-off (run
-       r13 on the layout of run r05), hold +6.1 ps at FF, with the banks
+     - top sign-off (run r14), worst hold +4.4 ps at FF, on a reorder
+       wrapper's write data register into its macro; after the tree every
+       hold buffer at a macro input stood at a partition's channel or lane
+       input (761 in r14), none at an SRAM. Partition sign-off (run
+       r14 on the layout of run r05), hold +6.1 ps at FF, with the banks
        clocked two tree stages early and no hold buffer on a bank input
    * - S1
      - The channel descriptor named no die, so a channel could not tell which
