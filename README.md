@@ -30,7 +30,7 @@ layout and both sign-off runs), at commit f5dc9f1 (flow, RTL and bench; later co
 | Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r05, r14 |
 | Partition utilization | 53% | 55.2% routed | r05 |
 | Scan chain length | at most 400 flops | 349 (partition), 359 (top) | r05, r14 |
-| SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | r05, r08 |
+| SLVT share | at most 35% of cells | 21.7% (partition), 20.7% (whole die) | r05, r14 |
 | Partition IR drop | at most 1.0% | 0.744% | r05 |
 | Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | r14 |
 | Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,418 and 51,142 synthesized, 212,814 in all: not met | r05, r14 |
