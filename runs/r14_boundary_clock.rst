@@ -235,9 +235,10 @@ mutants caught (part)  28 of 30, 20 of 20          29 of 30, 20 of 20
 DRC (judged rules)     0                           0
 =====================  ==========================  ==========================
 
-runs/signoff.csv still holds r13's figures; sign-off's record check found
-r14's within its bounds (16 of 16 items), and the file was not written
-again.
+Sign-off's record check found r14's figures within its bounds of r13's
+(16 of 16 items). A second run on the same layout with ``--record --only
+slack,power,routing,placement,structure,size,constrained`` then wrote the
+moved figures to runs/signoff.csv.
 
 5 Own checks
 ============

@@ -13,16 +13,16 @@ rcs_quad,synth_cells,40418
 rcs_quad,timed_endpoints,44056
 rcs_quad,wire_length_um,216233
 rcs_top,bench_reads_per_kcycle,998
-rcs_top,cell_area_um2,7852.83
+rcs_top,cell_area_um2,7845.79
 rcs_top,core_area_um2,93897.2
 rcs_top,die_area_um2,96078.2
 rcs_top,excepted_endpoints,12
 rcs_top,exceptions,11
-rcs_top,hold_slack_ns,0.004292
+rcs_top,hold_slack_ns,0.004357
 rcs_top,max_delays_ns,0.6
 rcs_top,period_ns,1.111
-rcs_top,power_mw,239.482
-rcs_top,setup_slack_ns,0.01351
+rcs_top,power_mw,239.474
+rcs_top,setup_slack_ns,0.017478
 rcs_top,synth_cells,51142
 rcs_top,timed_endpoints,57320
-rcs_top,wire_length_um,469094
+rcs_top,wire_length_um,468765
