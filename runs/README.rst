@@ -32,6 +32,8 @@ r11    rcs_top     GDS, sign-off  +19.1     0       +4.2     0         0      56
 r12    rcs_top     clean build    +4.9      0       +4.0     0         0      57,085      7,858 (cells)
 r13    rcs_top     GDS, sign-off  +13.5     0       +4.3     0         0      57,069      7,853 (cells)
 r14    rcs_top     GDS, sign-off  +17.5     0       +4.4     0         0      56,978      7,846 (cells)
+r15    both        clean build,   +17.5     0       +4.4     0         0      56,978      7,846 (cells)
+                   release
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -59,7 +61,11 @@ The records below give cause, fix and figures.
 * r14_boundary_clock.rst (partition clock feeds lined up with the top's
   registers at FF, boundary skew and clock pin transition checked, padding
   of every ECO cell, a reset bench step for the bank enable mutant)
+* r15_release.rst (make signoff from a clean checkout of commit 34fa0d9,
+  both levels identical to r05 and r14, release runs at both levels pass;
+  release 1.0)
 
-For r05 to r14 the figures are sign-off's on extracted parasitics, the
+For r05 to r15 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
-the partitions out.
+the partitions out. The r15 row gives the top's figures; the partition it rebuilt
+is the layout of r05.

@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/rcs_top/clock_figures.tcl (make handoff-doc) from the final
-.. database and extraction of run r14. Do not edit.
+.. database and extraction of run r15. Do not edit.
 
-.. list-table:: Clock figures of run r14, in ps from the clock port
+.. list-table:: Clock figures of run r15, in ps from the clock port
    :header-rows: 1
    :widths: 9 6 11 8 7 11 15 15 8
 

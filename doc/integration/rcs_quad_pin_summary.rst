@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/common/pin_list.tcl (make handoff-doc) from the final
-.. database of run r14. Do not edit.
+.. database of run r15. Do not edit.
 
-.. list-table:: Pins of ``rcs_quad`` by interface, run r14
+.. list-table:: Pins of ``rcs_quad`` by interface, run r15
    :header-rows: 1
    :widths: 16 7 6 6 18 14 10 23
 

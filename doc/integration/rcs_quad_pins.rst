@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/common/pin_list.tcl (make handoff-doc) from the final
-.. database of run r14. Do not edit.
+.. database of run r15. Do not edit.
 
-.. csv-table:: Every pin of ``rcs_quad``, run r14 (pin centres in um)
+.. csv-table:: Every pin of ``rcs_quad``, run r15 (pin centres in um)
    :header: "Pin", "Direction", "Edge", "Layer", "x", "y"
    :widths: 40 12 12 12 12 12
 

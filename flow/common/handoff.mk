@@ -69,7 +69,7 @@ handoff: $(HANDOFF_INPUTS)
 # Generated parts of the integration notes
 # ============================================================================
 
-# Pin tables, marked layout pictures and clock figures for
+# Pin tables, marked layout pictures, clock figures and layout figures for
 # doc/integration.rst, from the same databases. HANDOFF_RUN names their run.
 HANDOFF_DOC := doc/integration
 
@@ -103,3 +103,8 @@ handoff-doc: $(HANDOFF_DOC_INPUTS)
 	  CLOCK_ROWS="$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(mode)_$(corner).rows))" \
 	  $(HANDOFF_OPENROAD) flow/rcs_top/clock_figures.tcl > $(HANDOFF_WORK)/clock_table.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/clock_table.log; exit 1; }
+	LAYOUT_DB=$(HANDOFF_BUILD)/rcs_top/6_final.odb LAYOUT_DEF=$(HANDOFF_BUILD)/rcs_top/6_final.def \
+	  LAYOUT_SPEF=$(HANDOFF_BUILD)/rcs_top/spef/SS.spef LAYOUT_QUAD_VIEWS=$(HANDOFF_BUILD)/rcs_quad/views \
+	  LAYOUT_VT="$(HANDOFF_VT)" LAYOUT_RUN=$(HANDOFF_RUN) LAYOUT_TABLE=$(HANDOFF_DOC)/layout_figures.rst \
+	  $(HANDOFF_OPENROAD) flow/rcs_top/layout_figures.tcl > $(HANDOFF_WORK)/layout_figures.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/layout_figures.log; exit 1; }

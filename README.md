@@ -11,31 +11,36 @@ four channels and two cipher lanes and is placed four times.
 
 <img src="runs/rcs_top_routed.png" alt="Routed top level, run r14" width="480">
 
-The routed top of run r14: the four partitions in a row along the south,
-the north strip with the slot map and reorder SRAMs, and the BIST
-controller at its west end.
+The routed top of run r14, whose layout run r15 rebuilt unchanged: the
+four partitions in a row along the south, the north strip with the slot
+map and reorder SRAMs, and the BIST controller at its west end.
 
 ## Targets and measured results
 
-The figures below come from runs r05 (partition layout) and r14 (top
-layout and both sign-off runs), at commit f5dc9f1 (flow, RTL and bench; later commits change documents, the CI target and this file).
+The figures below come from run r15 (runs/r15_release.rst): a clone of
+commit 34fa0d9 with an empty build folder ran `make -j2 signoff
+SIGNOFF_JOBS=4`, which rebuilt both levels from RTL and signed them off,
+and then `signoff run --release` at both levels. The partition it built is
+the layout of run r05 byte for byte (netlist, abstract and views), and the
+top is that of run r14 (netlist and DEF), so the figures of r05 and r14
+stand unchanged.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold; top +17.5 ps setup at SS, +4.4 ps hold at FF in every mode (partitions by their views); flat +17.5 ps setup, +4.4 ps hold | r05, r14 |
-| Reads returned per 1,000 cycles | at least 950 | 998 | r14, bench test=workload |
-| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r14, bench test=phases |
-| March on all 25 macros | within 6,000 cycles | 5,139 | r14, bench test=bist |
-| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r06 onward |
-| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r05, r14 |
-| Partition utilization | 53% | 55.2% routed | r05 |
-| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | r05, r14 |
-| SLVT share | at most 35% of cells | 21.7% (partition), 20.7% (whole die) | r05, r14 |
-| Partition IR drop | at most 1.0% | 0.744% | r05 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | r14 |
-| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,418 and 51,142 synthesized, 212,814 in all: not met | r05, r14 |
-| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,547 and 47,031 without buffers and ties | r05, r14 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r14 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +48.3 ps setup, +6.1 ps hold; top +17.5 ps setup at SS, +4.4 ps hold at FF in every mode (partitions by their views); flat +17.5 ps setup, +4.4 ps hold | r15 |
+| Reads returned per 1,000 cycles | at least 950 | 998 | r15, bench test=workload |
+| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r15, bench test=phases |
+| March on all 25 macros | within 6,000 cycles | 5,139 | r15, bench test=bist |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r15 (the same since r06) |
+| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r15 |
+| Partition utilization | 53% | 55.2% routed | r15 |
+| Scan chain length | at most 400 flops | 349 (partition), 359 (top) | r15 |
+| SLVT share | at most 35% of cells | 21.7% (partition), 20.7% (whole die) | r15 |
+| Partition IR drop | at most 1.0% | 0.744% | r15 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.11% (VSS) | r15 |
+| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,418 and 51,142 synthesized, 212,814 in all: not met | r15 |
+| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,547 and 47,031 without buffers and ties | r15 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r15 |
 
 The design does not meet the requirements' cell estimate. The partition stays
 above its estimate even at the smallest legal window depth (W = 4), the
@@ -48,47 +53,51 @@ by unit.
 
 ## Status
 
-Both levels are routed to GDS at 1,111 ps with all 25 macros, and both end
-`SIGNOFF PASS` in run r14 (runs/r14_boundary_clock.rst). The partition
-`rcs_quad` passes with 29 checks on the layout of run r05, the outline goal
-included. The top `rcs_top` passes with 30 checks: +17.5 ps setup at SS,
-+4.4 ps hold at FF in every mode, no pin over the slew limit (worst
-285.5 ps), 33.1 ps of clock slew at TT, DRC 0, LVS, equivalence, drop
-1.21% VDD and 1.11% VSS, size and the outline goal. Every own check passes
-on run r14, the boundary clock check and flat timing included, and
+Both levels are routed to GDS at 1,111 ps with all 25 macros and are signed
+off. In run r15, built by `make signoff` from a clean checkout of commit
+34fa0d9, the partition `rcs_quad` ends `SIGNOFF PASS` with 29 checks and
+the top `rcs_top` with 30: +17.5 ps setup at SS and +4.4 ps hold at FF in
+every mode, no pin over the slew limit (worst 285.8 ps, at FF), 33.1 ps of clock
+slew at TT, DRC 0, LVS, equivalence, drop 1.21% VDD and 1.11% VSS, size and
+both outline goals. `signoff run --release` then ended `SIGNOFF PASS` at
+both levels on the same build. Every own check passes on run r15, and
 `make handoff` writes every view with the top's GDS checked to hold the
 four partition layouts.
 
-Closed in run r14:
+## Release 1.0
 
-* The partition clock feeds line each partition's boundary registers up
-  with the top registers on the same paths at FF (within 13.9 ps) and leave
-  them at most 17.0 ps early at SS; in r13 the outer partitions lay 23 to
-  38 ps late at both corners. The register tree is held back by five
-  stages, and the feeds aim at the partition's boundary latency.
-  `scripts/boundary_clock.py` measures the skew flat and reads the
-  transition at the partition clock pins (at most 17.1, 12.4 and 10.1 ps
-  at SS, TT and FF against the views' 18, 14 and 11 ps).
-* Every new or resized ECO cell is padded by one site, those in a fence's
-  group too.
-* A reset bench step catches the bank wrapper mutant that survived r13;
-  the partition's mutants are 29 of 30.
-* The specification and these notes state the corrected planned sizes
-  (40,000 and 47,000 cells), with the requirements' estimate kept as a
-  miss; doc/integration.rst holds the hand-off notes.
+Release 1.0 is commit 34fa0d9, signed off by run r15
+(runs/r15_release.rst):
 
-Open:
+* `make -j2 signoff SIGNOFF_JOBS=4` in a clone with an empty build folder:
+  `SIGNOFF PASS rcs_quad: 29 passed` and `SIGNOFF PASS rcs_top: 30
+  passed`, then every own check PASS.
+* `signoff run signoff/rcs_quad.toml --release`: `SIGNOFF PASS rcs_quad:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+* `signoff run signoff/rcs_top.toml --release`: `SIGNOFF PASS rcs_top: 30
+  passed; not applicable: frozen, antenna, rebuilt, faults`.
 
-* No clean-checkout `make signoff` has been run since r12, and
-  `signoff run --release` has not been run at either level. The release
-  rests on both.
-* The ECO router's DRT-1231 stop of runs r10 and r11 is not traced; the
-  handling that moves an unchanged cell stays as a guard
-  (`eco-drt-1231` in signoff/pending).
-* Hold buffers at the partitions' channel inputs rose from 444 to 761,
-  while the total fell by 132 (record r14, section 3).
+Later commits change documents, the run records and the generator of the
+integration notes' layout figures (`flow/rcs_top/layout_figures.tcl`,
+called only by `make handoff-doc`). No flow stage, constraint, RTL, bench
+or sign-off configuration changed, so the release needed no rebuild;
+record r15, section 7, lists the files.
+
+Open items, none of which fails a check:
+
+* The ECO router's DRT-1231 stop of runs r10 and r11 is not traced; it has
+  not recurred in r12 to r15, and the handling that moves an unchanged cell
+  stays as a guard (`eco-drt-1231` in signoff/pending, a row of the
+  project's own that names no check).
+* Hold buffers at the partitions' channel inputs rose from 444 (r13) to
+  761 (r14 and r15), while the total fell by 132.
 * Two mutants survive, argued in record r13: one equivalent at the ports,
-  one that needs `mbist_mode` to change outside reset.
+  one that needs `mbist_mode` to change outside reset. The macro-level half
+  of the reset rule (no chip enable in reset) was checked only on a probed
+  copy of the RTL outside the repository.
+* The requirements' cell estimate is not met (above).
+* The top's GDS holds the shapes of 184 partition cells twice (the kit's
+  cell GDS and the partition's GDS), with the same geometry.
 
 ## RTL freeze
 
@@ -119,7 +128,7 @@ platform, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and Python 3.
 | `make -k signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `make own-checks` |
 | `make own-checks` | the floorplan check on both final databases, `scripts/check_results.py`, the gate-level simulations, flat timing and the boundary clock check |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, per-mode SDC and pin lists of both levels in build/handoff, with checksums; fails unless the top's GDS holds the four partition layouts |
-| `make handoff-doc HANDOFF_RUN=rNN` | the generated parts of doc/integration.rst: pin tables, clock figures and the marked layout pictures |
+| `make handoff-doc HANDOFF_RUN=rNN` | the generated parts of doc/integration.rst: pin tables, clock figures, layout figures and the marked layout pictures |
 | `make doc-sizes SIZE_RUN=rNN` | the unit size tables of specification section 15 |
 | `make quad-timing`, `make top-timing` | per-mode timing reports at SS and FF |
 
@@ -142,12 +151,12 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r14) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r14): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r14) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r14) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r14): +17.5 ps setup at SS, +4.4 ps hold at FF in every mode |
-| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r14): skew -0.1, -7.7, -1.1 and +13.9 ps at FF, -14.7, -17.0, -10.9 and +1.8 ps at SS; pin transition at most 17.1, 12.4 and 10.1 ps. Failed run r13 (+37.6 ps) |
-| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape (run by `make handoff`) | PASS (runs r13 and r14) |
-| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r14): 4,818 M7 shapes, none in a band |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r15) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r15): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r15) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r15) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r15): +17.5 ps setup at SS, +4.4 ps hold at FF in every mode |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r15): skew -0.1, -7.7, -1.1 and +13.9 ps at FF, -14.7, -17.0, -10.9 and +1.8 ps at SS; pin transition at most 17.1, 12.4 and 10.1 ps. Failed run r13 (+37.6 ps) |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape (run by `make handoff`) | PASS (runs r13, r14 and r15) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r15): 4,818 M7 shapes, none in a band |
 | `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r13 statistics; synthesis unchanged since) |
