@@ -317,6 +317,8 @@ this record changes, after the run:
   by ``make handoff-doc HANDOFF_RUN=r15 HANDOFF_BUILD=<this build>`` from
   the r15 databases (pin tables, clock figures, marked pictures, and the
   new layout figures);
+* flow/common/endpoint_families.tcl, which now reads the SPEF before the
+  SDC (section 8); no make target runs it;
 * flow/rcs_top/layout_figures.tcl (new) and the ``handoff-doc`` recipe in
   flow/common/handoff.mk, which calls it. It writes the placed objects,
   the cells in the channels and the south band, the top's M7 signal wire
@@ -327,7 +329,63 @@ No file that a flow stage, a sign-off check or an own check reads changed,
 so the release needed no rebuild. The layout pictures that ``make
 handoff-doc`` drew from r15 are byte for byte those of r14.
 
-8 Misses and weaknesses
+8 Endpoint families, read again
+===============================
+
+Record r14 left open why ``flow/common/endpoint_families.tcl`` read +4.1 ps
+of hold at the partition's ``retire_slot`` inputs where sign-off reads
++6.1 ps. The script read the SDC before the SPEF. The SDC takes its port
+budgets' reference from the mean register clock arrival when it is read,
+so the reference was found on wires without their parasitics. With the
+SPEF read first (the order of the project's other timing sessions, such as
+``flat_timing.tcl`` and ``clock_figures.tcl``), the same session on the r15
+partition reads +6.1 ps, as sign-off does; read in the old order it still
+reads +4.1 ps. Of the other sessions that read the SDC first,
+``flow/common/views.tcl`` sets every input and output delay to 0 before it
+writes the timing model and ``clock_pin_slew.tcl`` reads only transitions,
+so the order reaches neither. The script now reads the SPEF first, and the
+families of r15 read with it, func mode, worst 300 endpoints:
+
+Top, setup at SS:
+
+========  =====  ===================================================================
+Slack     Ends   Family
+========  =====  ===================================================================
++17.5 ps  5      ``u_pin_count/g_slot[*].high[*]`` to ``u_slot_map/free_count_q[*]``
++25.0 ps  79     ``u_host_skid/out_data[*]`` to ``u_intake/credit_q[*]``
++31.6 ps  3      ``host_cpl_ready`` to ``u_reorder/out_count_q[*]``
++35.8 ps  2      ``host_cpl_ready`` to ``u_reorder/out_credit_q[*]``
+========  =====  ===================================================================
+
+Top, hold at FF:
+
+========  =====  ===================================================================
+Slack     Ends   Family
+========  =====  ===================================================================
++4.4 ps   23     reorder wrapper ``write_data_n_q[*]`` to its macro's ``wd_in``
++4.5 ps   3      reorder wrapper ``bist_addr_q[*]`` to its macro's ``addr_in``
++4.6 ps   1      reorder wrapper ``bist_valid_q`` to its macro's ``ce_in``
++4.7 ps   11     ``u_intake/credit_q[*]`` scan path to the next ``credit_q``
+========  =====  ===================================================================
+
+Partition, setup at SS and hold at FF:
+
+========  =====  ===================================================================
+Slack     Ends   Family
+========  =====  ===================================================================
++48.3 ps  190    ``u_intake/chan_q[*]`` to the dies' ``overflow_extended[*]``
++82.0 ps  42     ``cpl_ready`` to ``u_done/skid_data[*]``
++6.1 ps   3      ``retire_slot[*]`` to ``u_lane_request/retire_slot_q[*]`` (hold)
++8.5 ps   1      ``bist_op_addr_q`` to a bank wrapper's ``bist_address_q`` (hold)
++9.9 ps   20     die ``overflow_extended[*]`` scan paths (hold)
+========  =====  ===================================================================
+
+The worst figure of each list equals sign-off's. The port families moved
+with the corrected reference (``host_cpl_ready`` +39.0 to +31.6 ps at the
+top, ``cpl_ready`` +85.4 to +82.0 ps in the partition, r14 figures read in
+the old order); the register-to-register families did not.
+
+9 Misses and weaknesses
 =======================
 
 * DRT-1231: the cause of the ECO router's stops in r10 and r11 is not
@@ -344,7 +402,5 @@ handoff-doc`` drew from r15 are byte for byte those of r14.
 * The requirements' cell estimate is not met (specification section 15).
 * The top's GDS holds the shapes of 184 partition cells twice, with the
   same geometry (integration notes, section 13.2).
-* The endpoint families' partition session reads +4.1 ps of hold where
-  sign-off reads +6.1 ps (record r14, section 6); not traced.
 * The early clock stage takes about 40 minutes.
 * The routed top picture of the README is r14's; the layout is the same.

@@ -15,11 +15,15 @@ set block [ord::get_db_block]
 asap7_read_liberty [list $corner] $::env(FAMILY_VT) $::env(FAMILY_MACROS) $::env(FAMILY_BLOCK_LIBS)
 asap7_rename_instance_nets $block
 
+# The SPEF comes before the SDC: the SDC takes its port budgets' reference
+# from the mean register clock arrival when it is read, and with the wires
+# read after it the partition's input hold came out 2.0 ps low (+4.1 ps
+# against sign-off's +6.1 ps, record r14, section 6)
+read_spef $::env(FAMILY_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(FAMILY_MODE)
 read_sdc $::env(FAMILY_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FAMILY_SPEF)
 
 set families [dict create]
 set ends [find_timing_paths -path_delay $::env(FAMILY_CHECK) -group_path_count $::env(FAMILY_COUNT) \
