@@ -13,7 +13,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R10 come from that review, and rows S1 to S4 from a
 second reading of the plan against the interface. Every fix is part of the
 Smolikas-RCS design specification. The test names are those of the
-self-checking testbench. Every bench run named below passed in runs r13 and r14, in
+self-checking testbench. Every bench run named below passed in runs r13, r14 and r15, in
 the bench check of both levels' sign-off on the RTL and in its gatesim check
 on the synthesized and final netlists. The table gives each finding with its
 fix and the test or run that covers it.
