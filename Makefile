@@ -66,6 +66,7 @@ selftests:
 	python3 scripts/check_results.py --selftest
 	python3 scripts/unit_sizes.py --selftest
 	python3 scripts/boundary_clock.py --view-slew "SS=$(call view_clock_slew,slow) TT=$(call view_clock_slew,typical) FF=$(call view_clock_slew,fast)" --selftest
+	python3 scripts/macro_reset_sim.py --level rcs_top --rtl --selftest --out build/sim/macro_reset_rtl
 
 check-floorplan: $(QUAD_BUILD)/4_1_global_place.odb
 	python3 scripts/check_floorplan.py --level rcs_quad --odb $<
@@ -96,16 +97,18 @@ include flow/common/handoff.mk
 # Gate-level simulations
 # ============================================================================
 
-# Scan shift through every chain and the four-state reset run, on each
-# level's final database. The top simulates the partition's final netlist in
-# all four instances. With --selftest a run also simulates bad copies, which
-# must fail; the top's scan selftest adds about 12 minutes and is left out.
+# Scan shift through every chain, the four-state reset run and the macro
+# accesses across resets, on each level's final database. The top simulates
+# the partition's final netlist in all four instances. With --selftest a run
+# also simulates bad copies, which must fail; the top's scan selftest adds
+# about 12 minutes and is left out. The macro reset run's self-test runs RTL
+# mutants in Verilator, once, with the partition's run.
 SIM_BUILD := build/sim
 SIM_QUAD  := $(QUAD_BUILD)/6_final.odb
 SIM_TOP   := $(TOP_BUILD)/6_final.odb
 
-.PHONY: gate-sims scan-sim-quad scan-sim-top reset-sim-quad reset-sim-top
-gate-sims: scan-sim-quad scan-sim-top reset-sim-quad reset-sim-top
+.PHONY: gate-sims scan-sim-quad scan-sim-top reset-sim-quad reset-sim-top macro-reset-quad macro-reset-top
+gate-sims: scan-sim-quad scan-sim-top reset-sim-quad reset-sim-top macro-reset-quad macro-reset-top
 
 scan-sim-quad: $(SIM_QUAD)
 	python3 scripts/scan_shift_sim.py --level rcs_quad --odb $(SIM_QUAD) \
@@ -123,6 +126,14 @@ reset-sim-quad: $(SIM_QUAD)
 reset-sim-top: $(SIM_TOP) $(SIM_QUAD)
 	python3 scripts/four_state_sim.py --level rcs_top --odb $(SIM_TOP) --quad-odb $(SIM_QUAD) --selftest \
 	  --out $(SIM_BUILD)/reset_rcs_top
+
+macro-reset-quad: $(SIM_QUAD)
+	python3 scripts/macro_reset_sim.py --level rcs_quad --odb $(SIM_QUAD) --selftest \
+	  --out $(SIM_BUILD)/macro_reset_rcs_quad
+
+macro-reset-top: $(SIM_TOP) $(SIM_QUAD)
+	python3 scripts/macro_reset_sim.py --level rcs_top --odb $(SIM_TOP) --quad-odb $(SIM_QUAD) \
+	  --out $(SIM_BUILD)/macro_reset_rcs_top
 
 # ============================================================================
 # Flat timing across both levels

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import os
 import sys
 import tempfile
@@ -77,16 +78,14 @@ def flat_count(layout, counts, layer_datatype):
     return sum(layout.cell(cell).shapes(index).size() * times for cell, times in counts.items())
 
 
-# Every shape of a cell as text, by layer
-def shape_set(layout, cell):
-    shapes = set()
-    total = 0
+# Every shape of a cell as text, by layer, with the times it is held
+def shape_count(layout, cell):
+    shapes = collections.Counter()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         for shape in cell.shapes(index).each():
-            shapes.add((info.layer, info.datatype, str(shape)))
-            total += 1
-    return shapes, total
+            shapes[(info.layer, info.datatype, str(shape))] += 1
+    return shapes
 
 
 def instance_set(layout, cell):
@@ -149,46 +148,43 @@ def check(top_path, quad_path, top_name, cell_name, placements):
     result("upper", sum(upper.values()) == 0, sum(upper.values()), 0,
            "shapes " + ", ".join(f"{name} {count}" for name, count in upper.items()))
 
-    # Geometry against the partition's own GDS, cell by cell. A cell that the
-    # top's stream holds twice (once from the kit, once from the partition)
-    # carries each shape twice, which changes no geometry, so shapes are
-    # compared as sets and counted once.
+    # Geometry against the partition's own GDS, cell by cell. Each shape must
+    # be held as many times as in the partition's GDS: a stream that read the
+    # partition's copy of a cell on top of the kit's (or of the top's own via)
+    # holds its shapes twice, which the set of shapes alone does not show.
     source = quad.cell(cell_name)
     if source is None:
         result("geometry", False, "not_measured", "-", f"{quad_path} has no cell {cell_name}")
         return results
     source_counts = placements_below(quad, source)
     differ = []
-    doubled = 0
-    unique_top = 0
-    unique_quad = 0
-    raw_top = 0
-    raw_quad = 0
+    doubled = []
+    held_top = 0
+    held_quad = 0
     for index, times in source_counts.items():
         name = quad.cell(index).name
         other = top.cell(name)
         if other is None:
             differ.append(f"{name} missing")
             continue
-        mine, own_total = shape_set(quad, quad.cell(index))
-        theirs, total = shape_set(top, other)
-        unique_quad += len(mine) * times
-        unique_top += len(theirs) * times
-        raw_quad += own_total * times
-        raw_top += total * times
-        if total > own_total:
-            doubled += 1
-        if mine != theirs:
-            differ.append(f"{name} shapes +{len(theirs - mine)} -{len(mine - theirs)}")
+        mine = shape_count(quad, quad.cell(index))
+        theirs = shape_count(top, other)
+        held_quad += sum(mine.values()) * times
+        held_top += sum(theirs.values()) * times
+        if set(mine) != set(theirs):
+            differ.append(f"{name} shapes +{len(set(theirs) - set(mine))} -{len(set(mine) - set(theirs))}")
+        elif mine != theirs:
+            doubled.append(name)
         elif instance_set(quad, quad.cell(index)) != instance_set(top, other):
             differ.append(f"{name} placements")
     note = f"{len(source_counts)} cells, {len(differ)} differ"
     if differ:
         note += ": " + ", ".join(differ[:6])
     if doubled:
-        note += (f"; {doubled} cells hold more copies of their shapes in the top's stream,"
-                 f" {raw_top} shapes against {raw_quad} with every copy counted")
-    result("geometry", not differ and unique_top == unique_quad, unique_top, unique_quad, note)
+        note += (f"; {len(doubled)} cells hold their shapes more or fewer times than the partition's GDS"
+                 f" (first {', '.join(doubled[:4])})")
+    result("geometry", not differ and not doubled and held_top == held_quad,
+           held_top, held_quad, note + "; shapes counted with every copy and placement")
     return results
 
 
@@ -213,6 +209,7 @@ SELFTEST = [
     ("missing",    "cell"),
     ("three",      "placements"),
     ("edited",     "geometry"),
+    ("doubled",    "geometry"),
     ("upper",      "upper"),
     ("unreadable", "read"),
 ]
@@ -245,6 +242,15 @@ def build_case(case, quad_path, path, top_name, cell_name, placements):
     elif case == "edited":
         shapes = cell.shapes(layer_index(layout, METAL_LAYERS["M3"]))
         shapes.erase(next(iter(shapes.each())))
+    elif case == "doubled":
+        # A standard cell read twice into one cell, as a stream that merges
+        # the partition's GDS into the kit's cells by name holds it
+        child = next(layout.cell(index) for index in cell.called_cells()
+                     if layout.cell(index).name.endswith("_ASAP7_75t_R"))
+        for index in layout.layer_indexes():
+            copies = [shape for shape in child.shapes(index).each()]
+            for shape in copies:
+                child.shapes(index).insert(shape)
     elif case == "upper":
         layer = layout.layer(kdb.LayerInfo(*UPPER_LAYERS["M7"]))
         cell.shapes(layer).insert(kdb.Box(0, 0, 1000, 1000))

@@ -110,29 +110,30 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 # GDS
 # ============================================================================
 
-# Streamed as the partition is, with the partition's own layout merged in.
-# The SRAMs have no layout of their own.
+# Streamed by flow/rcs_top/stream.py, which places the partition's own layout
+# and keeps one copy of each cell that both levels hold. The SRAMs have no
+# layout of their own.
 TOP_KIT       := $(FLOW_HOME)/platforms/asap7
 TOP_KIT_LEFS  := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,$(patsubst %VT,%,$(TOP_VT)),$(TOP_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                  $(TOP_KIT)/lef/fakeram7_256x32.lef $(QUAD_VIEWS)/rcs_quad.lef
 TOP_KIT_GDS   := $(foreach tag,$(patsubst %VT,%,$(TOP_VT)),$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/rcs_quad/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def build/rcs_quad/6_final.gds flow/rcs_top/stream.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt \
 	  --lef-files $(TOP_KIT_LEFS) \
 	  --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	klayout -zz \
 	  -rd design_name=rcs_top \
 	  -rd in_def=$< \
-	  -rd in_files="$(TOP_KIT_GDS) build/rcs_quad/6_final.gds" \
-	  -rd seal_file= \
-	  -rd layer_map= \
+	  -rd kit_files="$(TOP_KIT_GDS)" \
+	  -rd block_files=build/rcs_quad/6_final.gds \
+	  -rd allow_empty='fakeram.*' \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/6_final_gds.log; exit 1; }
+	  -r flow/rcs_top/stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/6_final_gds.log; exit 1; }
 
 # ============================================================================
 # Views for the chip
