@@ -23,7 +23,12 @@
 # mode, and with a march running. A reset with traffic must follow macro
 # accesses (at least one macro in the ten edges before it), and the march's
 # reset must follow accesses of every macro, or the run judges nothing and
-# fails. --selftest also runs RTL in which one wrapper's chip enable register
+# fails. An unknown chip enable counts as an access: in the netlists, the
+# crossbar's data registers, which have no reset, are unknown after power-up,
+# and under traffic the synthesized arbitration logic passes that to its
+# valid outputs although no source is valid (a four-state pessimism; the
+# functional value is 0), and from there to the chip enables of most macros
+# at the top. Outside reset this check judges no chip enable. --selftest also runs RTL in which one wrapper's chip enable register
 # has lost its reset (the bank wrapper's functional one in the partition, the
 # top SRAM wrapper's functional and BIST ones at the top); each must fail.
 
@@ -217,10 +222,13 @@ def judge(level, output):
         end = last + LAST
         seen = [(edge, path, value) for edge in range(start, end + 1) for path, value in by_edge.get(edge, [])]
         before = {path for edge in range(max(first - BEFORE, 0), first) for path, value in by_edge.get(edge, [])}
+        high = {path for edge in range(max(first - BEFORE, 0), first) for path, value in by_edge.get(edge, [])
+                if value == "1"}
         at_reset = {path for edge in range(first, start) for path, value in by_edge.get(edge, [])}
         after = [edge for edge in sorted(by_edge) if edge > end]
         notes.append(f"reset {name}: rst_n low at edges {first} to {last}, judged {start} to {end}; "
-                     f"{len(before)} macros accessed in the {BEFORE} edges before, {len(at_reset)} at edges "
+                     f"{len(before)} macros with chip enable not low in the {BEFORE} edges before ({len(high)} high at "
+                     f"least once), {len(at_reset)} at edges "
                      f"{first} to {start - 1}, {len(seen)} accesses judged in reset, first access after it "
                      f"at edge {after[0] if after else 'none'}")
         for edge, path, value in seen[:8]:
