@@ -396,6 +396,13 @@ value until the bank's first read after the reset, which in func mode is the
 read of the channel's first descriptor. Bits [67:64] come from pipeline
 registers without reset and can change later.
 
+Both halves of the rule are checked. At the pins, the bench's reset run
+holds ``chan_desc_data`` from cycle t + 4 (record r14). At the macros, the
+macro reset simulation (``scripts/macro_reset_sim.py``, record r16) runs
+each level's final netlist through resets that fall with reads, pending
+entries or a march kept on, and finds every chip enable low from the edge
+after the registers take the reset until the reset is released.
+
 9 Modes
 =======
 

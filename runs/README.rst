@@ -34,6 +34,8 @@ r13    rcs_top     GDS, sign-off  +13.5     0       +4.3     0         0      57
 r14    rcs_top     GDS, sign-off  +17.5     0       +4.4     0         0      56,978      7,846 (cells)
 r15    both        clean build,   +17.5     0       +4.4     0         0      56,978      7,846 (cells)
                    release
+r16    both        top GDS,       +17.5     0       +4.4     0         0      56,978      7,846 (cells)
+                   release
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -64,8 +66,11 @@ The records below give cause, fix and figures.
 * r15_release.rst (make signoff from a clean checkout of commit 34fa0d9,
   both levels identical to r05 and r14, release runs at both levels pass;
   release 1.0)
+* r16_release_1_1.rst (the top's GDS with one copy of each cell, the macro
+  reset simulation, sign-off and release runs of both levels on the r15
+  build at commit b7daa47; release 1.1)
 
-For r05 to r15 the figures are sign-off's on extracted parasitics, the
+For r05 to r16 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
-the partitions out. The r15 row gives the top's figures; the partition it rebuilt
-is the layout of r05.
+the partitions out. The r15 and r16 rows give the top's figures; the partition is the layout
+of r05.

@@ -9,11 +9,12 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-<img src="runs/rcs_top_routed.png" alt="Routed top level, run r14" width="480">
+<img src="runs/rcs_top_routed.png" alt="Routed top level, runs r14 to r16" width="480">
 
-The routed top of run r14, whose layout run r15 rebuilt unchanged: the
-four partitions in a row along the south, the north strip with the slot
-map and reorder SRAMs, and the BIST controller at its west end.
+The routed top: the four partitions in a row along the south, the north
+strip with the slot map and reorder SRAMs, and the BIST controller at its
+west end. The picture was drawn from run r14's database; drawn again from
+run r16's (`make top-image-routed`), it is the same file byte for byte.
 
 ## Targets and measured results
 
@@ -23,7 +24,9 @@ SIGNOFF_JOBS=4`, which rebuilt both levels from RTL and signed them off,
 and then `signoff run --release` at both levels. The partition it built is
 the layout of run r05 byte for byte (netlist, abstract and views), and the
 top is that of run r14 (netlist and DEF), so the figures of r05 and r14
-stand unchanged.
+stand unchanged. Run r16 (runs/r16_release_1_1.rst) redid only the top's
+GDS in the same build, at commit b7daa47, and signed off both levels again
+with the same figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -59,45 +62,64 @@ off. In run r15, built by `make signoff` from a clean checkout of commit
 the top `rcs_top` with 30: +17.5 ps setup at SS and +4.4 ps hold at FF in
 every mode, no pin over the slew limit (worst 285.8 ps, at FF), 33.1 ps of clock
 slew at TT, DRC 0, LVS, equivalence, drop 1.21% VDD and 1.11% VSS, size and
-both outline goals. `signoff run --release` then ended `SIGNOFF PASS` at
-both levels on the same build. Every own check passes on run r15, and
-`make handoff` writes every view with the top's GDS checked to hold the
-four partition layouts.
+both outline goals. Run r16 rebuilt the top's GDS in the same build at
+commit b7daa47, so that each cell that both levels hold has one copy, and
+both levels ended `SIGNOFF PASS` again with the same figures, in the make
+and in `signoff run --release`. Every own check passes on run r16, among
+them the new macro reset simulation, and `make handoff` writes every view
+with the top's GDS checked to hold the four partition layouts shape for
+shape, every copy counted.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 34fa0d9, signed off by run r15
-(runs/r15_release.rst):
+Release 1.1 is commit b7daa47, signed off by run r16
+(runs/r16_release_1_1.rst), on the build of run r15 (a clone built from an
+empty build folder at commit 34fa0d9). The clone was fast-forwarded to
+b7daa47 and `make -j2 signoff SIGNOFF_JOBS=4` ran again; it rebuilt only
+the top's GDS, whose recipe changed, since no input of any other stage
+changed:
 
-* `make -j2 signoff SIGNOFF_JOBS=4` in a clone with an empty build folder:
-  `SIGNOFF PASS rcs_quad: 29 passed` and `SIGNOFF PASS rcs_top: 30
-  passed`, then every own check PASS.
+* `make -j2 signoff SIGNOFF_JOBS=4`: `SIGNOFF PASS rcs_quad: 29 passed`
+  and `SIGNOFF PASS rcs_top: 30 passed`, then every own check PASS.
 * `signoff run signoff/rcs_quad.toml --release`: `SIGNOFF PASS rcs_quad:
   29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 * `signoff run signoff/rcs_top.toml --release`: `SIGNOFF PASS rcs_top: 30
   passed; not applicable: frozen, antenna, rebuilt, faults`.
 
-Later commits change documents, the run records and the generator of the
-integration notes' layout figures (`flow/rcs_top/layout_figures.tcl`,
-called only by `make handoff-doc`). No flow stage, constraint, RTL, bench
-or sign-off configuration changed, so the release needed no rebuild;
-record r15, section 7, lists the files.
+What changed from release 1.0: the top's GDS is written by
+`flow/rcs_top/stream.py`, which keeps one copy of each standard cell and
+via that both levels hold (184 cells held their shapes twice before, with
+the same geometry); the GDS assembly check counts every copy of a shape;
+and the macro reset simulation (`scripts/macro_reset_sim.py`) holds both
+final netlists to the specification's rule that no macro is accessed in
+reset. Later commits change an own check's wording, the reason text of the
+`eco-drt-1231` row and documents; record r16, section 8, lists them. No
+flow stage, constraint, RTL, bench or sign-off configuration changed, so
+the release needs no rebuild.
+
+Release 1.0 is commit 34fa0d9, signed off by run r15
+(runs/r15_release.rst) from a clean checkout with an empty build folder;
+its layouts are those of release 1.1 but for the top's GDS.
 
 Open items, none of which fails a check:
 
-* The ECO router's DRT-1231 stop of runs r10 and r11 is not traced; it has
-  not recurred in r12 to r15, and the handling that moves an unchanged cell
-  stays as a guard (`eco-drt-1231` in signoff/pending, a row of the
-  project's own that names no check).
+* The ECO router's DRT-1231 stop of runs r10 and r11 is not traced to a
+  cause in those layouts, whose databases were not kept. The router's
+  source and the pin's shapes give its likeliest form (record r16, section
+  7). It has not recurred in r12 to r16, and the handling that moves an
+  unchanged cell stays as a guard (`eco-drt-1231` in signoff/pending, a
+  row of the project's own that names no check).
+* Under traffic, a four-state simulation of the top's netlist shows control
+  signals and 17 macro chip enables unknown that are known in the RTL: the
+  crossbar's unreset data registers and the synthesized arbitration logic
+  (record r16, section 4; integration notes section 12.3). The functional
+  value is 0 and sign-off's two-state gate simulations pass, but no own
+  check runs four-state with traffic outside reset.
 * Hold buffers at the partitions' channel inputs rose from 444 (r13) to
-  761 (r14 and r15), while the total fell by 132.
+  761 (r14 to r16), while the total fell by 132.
 * Two mutants survive, argued in record r13: one equivalent at the ports,
-  one that needs `mbist_mode` to change outside reset. The macro-level half
-  of the reset rule (no chip enable in reset) was checked only on a probed
-  copy of the RTL outside the repository.
+  one that needs `mbist_mode` to change outside reset.
 * The requirements' cell estimate is not met (above).
-* The top's GDS holds the shapes of 184 partition cells twice (the kit's
-  cell GDS and the partition's GDS), with the same geometry.
 
 ## RTL freeze
 
@@ -121,7 +143,7 @@ platform, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check; the own checks' self-tests that need no build (about 8 minutes on this machine) |
+| `make ci` | lock, design, bench, coverage and mutants on both levels; the partition flow through global placement; `signoff run --early` on the placed partition and the synthesized top; the floorplan and scan target check; the own checks' self-tests that need no build, among them the macro reset simulation on RTL (about 10 minutes on this machine) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make quad-final quad-views` | the partition from RTL to GDS and its abstract, timing views and parasitics for the top (about 35 minutes on 8 threads) |
 | `make top-final` | the top from RTL to GDS, with the early clock stage and the two routed ECO passes (about 3 hours on 8 threads, up to 22 GB) |
@@ -151,12 +173,13 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r15) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r15): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r15) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r15) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r15): +17.5 ps setup at SS, +4.4 ps hold at FF in every mode |
-| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r15): skew -0.1, -7.7, -1.1 and +13.9 ps at FF, -14.7, -17.0, -10.9 and +1.8 ps at SS; pin transition at most 17.1, 12.4 and 10.1 ps. Failed run r13 (+37.6 ps) |
-| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape (run by `make handoff`) | PASS (runs r13, r14 and r15) |
-| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r15): 4,818 M7 shapes, none in a band |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r16) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r16): latency 4 to 7 cycles, march 5,139 cycles, drop per rail VDD 0.744 + 1.211%, VSS 0.730 + 1.111% |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r16) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r16) |
+| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (run r16) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r16): +17.5 ps setup at SS, +4.4 ps hold at FF in every mode |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r16): skew -0.1, -7.7, -1.1 and +13.9 ps at FF, -14.7, -17.0, -10.9 and +1.8 ps at SS; pin transition at most 17.1, 12.4 and 10.1 ps. Failed run r13 (+37.6 ps) |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r16); the r15 GDS fails it (22,674,687 shapes against 12,171,364) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r16): 4,818 M7 shapes, none in a band |
 | `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r13 statistics; synthesis unchanged since) |
