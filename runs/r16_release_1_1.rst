@@ -202,7 +202,7 @@ counters to ``slot_room``, the intake's read valid and the chip enables of
 reset with known values. This is four-state pessimism, since the netlist
 is proven equal to the RTL by sign-off's equivalence check and sign-off's
 two-state gate simulations pass every bench run; integration notes
-section 12.3 says so for the chip's simulations. It is listed in section 8.
+section 12.3 says so for the chip's simulations. It is listed in section 9.
 
 5 Own checks
 ============
@@ -265,27 +265,52 @@ databases, which r16 did not change, so they stay as written from r15.
 
 The router's source (the detailed router's worker net set-up) gives a
 worker, in its search-and-repair iterations, every pin on whose shapes a
-wire end of the pin's net lies inside the worker's route box, and raises
-DRT-1231 when none of that pin's access points lies inside the box. A wire
-reaches a pin at one of its access points, so the stop needs a wire of the
-net that touches the pin's shapes inside the box while every access point
-lies outside it. The pin of the r10 and r11 stops, ``SE`` of an
-``SDFHx1_ASAP7_75t_L``, has shapes across the whole cell: M1 stubs at
-0.22 to 0.31 um and at 1.21 to 1.25 um from its left edge, joined by an M2
-bar from 0.21 to 1.23 um. Its preferred access point lies on the left stub.
-A wire of the scan enable net on the right stub or the M2 bar, in a worker
-whose box ends between the stubs, meets the condition. Whether that was so
-in r10 and r11 cannot be read now: their databases were not kept, and the
-stop did not recur in r12 to r16.
+wire end of the pin's net lies inside the worker's route box, counting
+only ends with the truncated end style that the router gives a wire where
+it reaches an access point. It raises DRT-1231 when none of that pin's
+current access points lies inside the box. A stop therefore needs a wire
+that ends on the pin at a point that is not among its current access
+points, or not inside the same box: the likeliest form is a pin whose
+access points changed between the routing that drew its wire and the ECO's
+router session, with a worker holding the old end but none of the new
+points.
 
-Compared on the r14 build (the same layout as r15 and r16), the preferred
-access points of all 207,825 signal pins of unchanged cells are the same
-after the ECO's router as before it, so the ECO's pin access moved no
-unchanged pin's access point in these runs. The cause therefore stays
-open, with this as its likeliest form; the ``eco-drt-1231`` row stays in
+The pin of the r10 and r11 stops, ``SE`` of an ``SDFHx1_ASAP7_75t_L``, has
+shapes across the whole cell: M1 stubs at 0.22 to 0.31 um and at 1.21 to
+1.25 um from its left edge, joined by an M2 bar from 0.21 to 1.23 um, so
+its access points can lie a micron apart. Read on r16's routed top (a
+one-off OpenROAD Python script, not committed), 3,376 of the top's 7,890
+SDFH ``SE`` pins have a vertex of their net's wire on the pin's shapes more
+than 0.4 um from the pin's preferred access point: wires over the bar are
+common, and they do not stop the router unless a wire end is left where no
+access point is. Compared on the r14 build (the same layout as r15 and
+r16), the preferred access points of all 207,825 signal pins of unchanged
+cells are the same after the ECO's router as before it, which fits the
+absence of the stop in these runs. Why the unchanged cell's access points
+would have changed in r10 and r11 cannot be read now: their databases were
+not kept, and the stop did not recur in r12 to r16. The cause stays open
+with this as its likeliest form; the ``eco-drt-1231`` row stays in
 signoff/pending and the guard in the ECO.
 
-8 Misses and weaknesses
+8 Files changed after commit b7daa47
+====================================
+
+Release 1.1 is commit b7daa47 and this run's build. Later commits change:
+
+* ``scripts/macro_reset_sim.py`` (commit 971cb04): its lines count chip
+  enables high and unknown apart, and its header says why the top's
+  netlist shows unknown ones. The judgement is unchanged; run by hand on
+  the r16 databases it passes at both levels.
+* the ``eco-drt-1231`` row of signoff/pending: its reason names runs r12 to
+  r16 instead of r12 to r14. The row names no check, so no check reads the
+  text.
+* README.md, doc/integration.rst, doc/spec.rst, runs/README.rst and this
+  record.
+
+No flow stage, constraint, RTL, bench or sign-off configuration changed
+after b7daa47, so the release needs no rebuild.
+
+9 Misses and weaknesses
 =======================
 
 * DRT-1231: not traced to a cause in the layouts of r10 and r11 (section
