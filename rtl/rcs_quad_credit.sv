@@ -25,10 +25,18 @@ module rcs_quad_credit
   logic [CHANNEL_BITS-1:0]           pointer;
 
   // A channel is not selected while its credit waits, so a launch never
-  // meets a waiting credit of its own channel.
+  // meets a waiting credit of its own channel. A waiting credit goes before
+  // every launch: launches fall in their channel's turn or the cycle after,
+  // so at most one credit waits, and it leaves before its channel's turn.
+  logic                any_pending;
+  logic [CHANNELS-1:0] wanted;
+
+  assign any_pending = |credit_pending;
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      request[c]     = credit_pending[c] || issue_launch[c];
+      wanted[c]      = credit_pending[c] || issue_launch[c];
+      request[c]     = any_pending ? credit_pending[c] : issue_launch[c];
       request_die[c] = credit_pending[c] ? pending_die[c] : launch_die[c];
     end
   end
@@ -49,7 +57,7 @@ module rcs_quad_credit
       credit_valid   <= 1'b0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        credit_pending[c] <= request[c] && !(found && pick == CHANNEL_BITS'(c));
+        credit_pending[c] <= wanted[c] && !(found && pick == CHANNEL_BITS'(c));
       end
       if (found) begin
         pointer <= pick + 1'b1;

@@ -86,8 +86,11 @@ module rcs_quad_selector
       choice_lane[c]     <= die_lane[c][pick];
     end
 
-    // Turn of this channel
-    assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_q[c] && !channel_busy[c] && !credit_pending[c];
+    // Turn of this channel. The lane request of the channel's last read may
+    // be sent in the turn itself, when a bank write delayed that read by one
+    // cycle, and the turn is then taken.
+    assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_q[c]
+                    && (!channel_busy[c] || lane_grant[c]) && !credit_pending[c];
 
     assign select_die[c]      = choice_die[c];
     assign select_position[c] = choice_position[c];

@@ -201,12 +201,39 @@ module rcs_top_intake
     end
   end
 
+  // Bank port turns. A partition serves its channel c (channel bits 1:0) in
+  // the cycles where its phase counter equals c, and a read admitted here is
+  // written into its channel's bank six cycles later. Both counters leave
+  // reset in the same cycle, so land_phase_q is the partition's phase in the
+  // cycle where a read admitted now is written. A read whose write would
+  // follow a write of the same channel in that channel's turn waits one
+  // cycle, so an issue read delayed by the turn's write launches in the next
+  // cycle.
+  logic [1:0] land_phase_q;
+  logic       turn_write_q;
+  logic [3:0] turn_channel_q;
+  logic       turn_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_phase_q <= 2'd2;
+      turn_write_q <= 1'b0;
+    end else begin
+      land_phase_q <= land_phase_q + 2'd1;
+      turn_write_q <= read_valid & (read_channel[1:0] == land_phase_q);
+    end
+    turn_channel_q <= read_channel;
+  end
+
+  assign turn_clear = ~(turn_write_q & (turn_channel_q == read_channel));
+
   // Admission
   logic read_admit;
 
   assign read_admit = has_credit[die_index]
                     & slot_room
-                    & ~slot_port_busy;
+                    & ~slot_port_busy
+                    & turn_clear;
 
   assign read_valid      = is_read & read_admit;
   assign cfg_write_valid = is_cfg_write;

@@ -191,6 +191,8 @@ foreach macro $macros {
   if {[llength $cells]} {
     set_timing_derate -early 0.90 -cell_delay $cells
     set_timing_derate -late  1.10 -cell_delay $cells
+    set_timing_derate -early 1.10 -cell_check $cells
+    set_timing_derate -late  1.10 -cell_check $cells
   }
 }
 

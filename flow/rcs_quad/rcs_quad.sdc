@@ -68,6 +68,9 @@ set_timing_derate -late  1.05 -net_delay
 # The bank macro has a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# Their input setup and hold checks take the same 10%: 55 ps each
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # ============================================================================
 # Drivers and loads
