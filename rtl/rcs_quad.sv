@@ -147,6 +147,8 @@ module rcs_quad
   logic [CHANNELS-1:0][CHANNEL_DIES-1:0][INDEX_BITS-1:0]             die_index;
   logic [CHANNELS-1:0]                                       desc_valid;
   logic [CHANNELS-1:0]                                       desc_lane;
+  logic [CHANNELS-1:0]                                       desc_next;
+  logic [CHANNELS-1:0]                                       desc_lane_next;
   logic [CHANNELS-1:0]                                       return_valid;
   logic [CHANNELS-1:0][DIE_BITS-1:0]                         read_die;
   logic [CHANNELS-1:0][INDEX_BITS-1:0]                       read_index;
@@ -242,6 +244,8 @@ module rcs_quad
       .launch_index   (launch_index[c]),
       .desc_valid     (desc_valid[c]),
       .desc_lane      (desc_lane[c]),
+      .desc_next      (desc_next[c]),
+      .desc_lane_next (desc_lane_next[c]),
       .return_valid   (return_valid[c]),
       .read_die       (read_die[c]),
       .read_index     (read_index[c])
@@ -279,7 +283,9 @@ module rcs_quad
     .desc_valid      (desc_valid),
     .desc_lane       (desc_lane),
     .desc_entry      (read_data),
-    .lane_grant      (lane_grant),
+    .desc_next       (desc_next),
+    .desc_lane_next  (desc_lane_next),
+    .grant_ahead     (lane_grant),
     .retire_valid    (retire_valid),
     .retire_slot     (retire_slot),
     .lane_slot_valid (lane_slot_valid),

@@ -30,6 +30,8 @@ module rcs_quad_bank_port
 
   output logic                             desc_valid,
   output logic                             desc_lane,
+  output logic                             desc_next,
+  output logic                             desc_lane_next,
   output logic                             return_valid,
   output logic [DIE_BITS-1:0]              read_die,
   output logic [INDEX_BITS-1:0]            read_index
@@ -148,6 +150,9 @@ module rcs_quad_bank_port
       return_valid   <= macro_refill;
     end
   end
+
+  assign desc_next      = macro_issue;
+  assign desc_lane_next = macro_lane;
 
   always_ff @(posedge clk) begin
     address_die   <= port_address[BANK_ADDR_BITS-1:INDEX_BITS];

@@ -11,7 +11,9 @@ module rcs_quad_lane_request
   input  logic [CHANNELS-1:0]                             desc_valid,
   input  logic [CHANNELS-1:0]                             desc_lane,
   input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]             desc_entry,
-  output logic [CHANNELS-1:0]                             lane_grant,
+  input  logic [CHANNELS-1:0]                             desc_next,
+  input  logic [CHANNELS-1:0]                             desc_lane_next,
+  output logic [CHANNELS-1:0]                             grant_ahead,
 
   input  logic                                            retire_valid,
   input  logic [SLOT_BITS-1:0]                            retire_slot,
@@ -59,6 +61,10 @@ module rcs_quad_lane_request
   logic [CHANNELS-1:0][REQUEST_BITS-1:0] source_request;
   logic [CHANNELS-1:0]                   hold_retired;
   logic [CHANNELS-1:0]                   source_retired;
+  logic [CHANNELS-1:0]                   grant;
+  logic [CHANNELS-1:0]                   next_hold_valid;
+
+  assign next_hold_valid = source_valid & ~grant;
 
   // A new descriptor passes straight on when its lane is free
   always_comb begin
@@ -82,7 +88,7 @@ module rcs_quad_lane_request
       hold_retired <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        hold_retired[c] <= source_valid[c] && !lane_grant[c] && source_retired[c];
+        hold_retired[c] <= source_valid[c] && !grant[c] && source_retired[c];
       end
     end
   end
@@ -92,7 +98,7 @@ module rcs_quad_lane_request
       hold_valid <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        hold_valid[c] <= source_valid[c] && !lane_grant[c];
+        hold_valid[c] <= next_hold_valid[c];
       end
     end
   end
@@ -150,12 +156,71 @@ module rcs_quad_lane_request
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      lane_grant[c] = 1'b0;
+      grant[c] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_found[l] && lane_pick[l] == CHANNEL_BITS'(c)) begin
-          lane_grant[c] = 1'b1;
+          grant[c] = 1'b1;
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Grants of the next cycle
+  // ==========================================================================
+
+  // The arbitration is repeated on the next cycle's requests and registered,
+  // so grant_ahead equals grant in every cycle and the selector can take a
+  // turn on it without the arbiter in its path.
+  logic [CHANNELS-1:0]                next_source_valid;
+  logic [CHANNELS-1:0]                next_source_lane;
+  logic [LANES-1:0][CHANNELS-1:0]     next_request;
+  logic [LANES-1:0][CHANNEL_BITS-1:0] next_pointer;
+  logic [LANES-1:0]                   next_found;
+  logic [LANES-1:0][CHANNEL_BITS-1:0] next_pick;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      next_source_valid[c] = next_hold_valid[c] || desc_next[c];
+      next_source_lane[c]  = next_hold_valid[c] ? source_lane[c] : desc_lane_next[c];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      next_pointer[l] = lane_found[l] ? lane_pick[l] + 1'b1 : pointer[l];
+      for (int c = 0; c < CHANNELS; c++) begin
+        next_request[l][c] = next_source_valid[c] && (next_source_lane[c] == 1'(l)) && lane_ready[l];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_next
+    rcs_quad_round_robin #(
+      .WIDTH (CHANNELS)
+    ) u_channel_pick (
+      .request (next_request[l]),
+      .pointer (next_pointer[l]),
+      .found   (next_found[l]),
+      .index   (next_pick[l])
+    );
+  end
+
+  logic [CHANNELS-1:0] next_grant;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      next_grant[c] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (next_found[l] && next_pick[l] == CHANNEL_BITS'(c)) begin
+          next_grant[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_ahead <= '0;
+    end else begin
+      grant_ahead <= next_grant;
     end
   end
 

@@ -88,7 +88,7 @@ module rcs_quad_selector
 
     // Turn of this channel. The lane request of the channel's last read may
     // be sent in the turn itself, when a bank write delayed that read by one
-    // cycle, and the turn is then taken.
+    // cycle, and the turn is then taken. The grant comes from a register.
     assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_q[c]
                     && (!channel_busy[c] || lane_grant[c]) && !credit_pending[c];
 
