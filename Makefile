@@ -35,10 +35,14 @@ check-rtl-top:
 check-rtl-quad:
 	$(SIGNOFF) run signoff/rcs_quad.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/rtl_quad
 
-.PHONY: model
+.PHONY: model proofs
 model:
 	bash formal/run_models.sh
 	python3 model/test_rcs_model.py
+
+# The registered lane grant against the arbiter, with two mutants that must fail
+proofs:
+	sh formal/run_proofs.sh
 
 # ============================================================================
 # Early constraint checks
@@ -58,7 +62,7 @@ early-top: $(TOP_BUILD)/1_synth.v
 # ============================================================================
 
 .PHONY: ci check-floorplan
-ci: check-rtl early check-floorplan selftests
+ci: check-rtl early check-floorplan selftests proofs
 
 # The own checks' self-tests that need no build
 .PHONY: selftests

@@ -240,3 +240,22 @@ and expect no match hint for the new tag's reads. Deliver a done event from
 before a reset in each cycle after reset up to the first descriptor for its
 die and expect it dropped and counted. Pin every slot and expect intake to
 stall and then resume in order when one completion arrives.
+
+7 Registered lane grant
+=======================
+
+The selector takes a channel's turn on the grant of that channel's last lane
+request. The lane request unit gives it that grant from a register, which
+repeats the lane arbitration on the next cycle's requests: the bank port's
+macro-stage read and lane, the requests still held, the ``lane_ready`` pins
+and the advanced round-robin pointers. ``formal/lane_grant_ahead.sv`` wraps
+the unit with the bank port's descriptor registers, leaves every other input
+free, resets it in the first cycle and asserts that the registered grant
+equals the arbiter's grant in every later cycle.
+
+``formal/run_proofs.sh`` (``make proofs``, part of ``make ci``) proves the
+assertion with SymbiYosys by k-induction (smtbmc with Yices, depth 8), then
+runs the same proof on two mutants of the unit, which must fail: the next
+cycle's ``lane_ready`` taken from its port register, and the pointer not
+advanced. A missing tool, a timeout or an unread result is a failure. In the
+last run the proof passed in under a second and both mutants failed.
