@@ -147,7 +147,8 @@ flags           [68:66]       read flags, passed through
 ==============  ============  ==================================================
 
 A configuration packet carries its register address in ``[43:32]`` and, for a
-write, its data in ``[31:0]``.
+write, its data in ``[31:0]``. Its other bits are ignored. A configuration read
+returns the registers as they stand after every earlier packet.
 
 In bist mode a read descriptor is dropped and counted in BAD_PACKETS. At most
 one configuration read is outstanding. A further configuration read waits at
@@ -156,7 +157,9 @@ intake until the response of the earlier one has been transferred.
 ``host_req_ready`` is driven from a register. A packet that cannot proceed
 waits at intake. Behind it at most two further packets are accepted and held
 in order, and ``host_req_ready`` is then low until the waiting packet
-proceeds. A held packet is never lost or reordered.
+proceeds. A held packet is never lost or reordered. A read to the same
+channel as the read before it may wait one cycle, so a burst of reads into one
+channel is taken at three reads in every four cycles.
 
 5 Completion words
 ==================
@@ -174,8 +177,8 @@ Unlisted bits are zero. The reorder tag is ``{queue[3:0], seq[6:0]}``. A
 host queue holds at most 128 reads, counted from the acceptance of a read
 descriptor to the transfer of its completion word, so a reorder tag is never
 used by two reads at once. Because ``host_req_ready`` is registered and can't
-see the next packet's queue, it is low for every packet while any queue would
-reach 128 reads with one more acceptance. After
+see the next packet's queue, it is low for every packet while any queue could
+pass 128 reads with one more acceptance. After
 reset, the n-th read descriptor accepted for a queue gets ``seq = n mod 128``,
 counting from zero.
 
@@ -183,6 +186,8 @@ Read completions of one queue are returned in the order in which their
 descriptors were accepted, each exactly once, and never before the channel's
 done event for that read has been accepted. The order between queues is free.
 The drain serves the queues that have a returnable head in round-robin order.
+Up to seven read completions chosen before a stall of ``host_cpl_ready`` are
+returned first, in the order chosen.
 A configuration response is returned before any read completion that is not
 yet in the output register.
 
@@ -267,6 +272,7 @@ same key tag while its slot is being allocated  the later descriptor gets the sa
 all four ways of a bucket hold pinned slots     a way is replaced by round-robin, reads in flight keep their slot
 all 64 slots pinned                             intake stalls until a completion releases a slot
 write and issue read on one bank                write first, the issue read waits one cycle
+write in a channel's turn, then its next read   the read waits one cycle at intake
 write and refill read on one bank               write first, the refill read waits
 issue read and refill read on one bank          issue read first
 arrival while a refill of that die is in flight arrival joins the overflow tail, age order is kept
@@ -286,14 +292,15 @@ configuration write and read in one packet      not possible, one type per packe
 =========================
 
 Registers are 32 bits wide and addressed by a 12-bit word address. Reads of
-an unlisted address return zero, and writes to one are ignored. The table
-lists the registers.
+an unlisted address return zero, and writes to one are ignored. Bits outside
+a register's listed field read as zero, and writes to them are ignored. The
+table lists the registers.
 
 =======  ================  ======  ===========  ==================================================
 Addr     Name              Access  Reset        Function
 =======  ================  ======  ===========  ==================================================
 0x000    ID                RO      0x5243_5301  block identifier
-0x001    CONTROL           WO      0            bit 0 starts the march (bist mode only)
+0x001    CONTROL           WO      0            bit 0 starts the march (bist mode, once per reset), reads as zero
 0x002    AGE_LIMIT         RW      0x0000_0010  bits [7:0], aging limit of every partition
 0x003    STATUS            RO      0            bit 0 all slots pinned, bit 1 mode is bist
 0x004    DROP_COUNT0       RO      0            bits [15:0], dropped done events of partition 0
@@ -317,23 +324,28 @@ die holds its oldest ``WINDOW_DEPTH`` reads, the rest wait in age order for a
 refill. A read is eligible once its bank write has been launched. The selector
 serves the channels of a partition in rotation, one per cycle, so a channel is
 served every four cycles. A channel is passed over while its sampled
-``chan_ready`` is low or its last lane request is still waiting.
+``chan_ready`` is low or its last lane request is still waiting. A lane
+request sent in the turn itself does not pass the channel over.
 
 A read matches a lane when its slot equals the slot of the last request sent
 to that lane. The match is a registered hint, so a read in its first cycles of
 eligibility, or just after a lane request changes a lane's slot, may be taken
-as not matching. The lane checks the key tag of every request. Inside a die the selector takes the oldest read if the die is
+as not matching. A read selected from the third cycle after the request is on
+``lane_req_`` is taken as matching its slot. The lane checks the key tag of
+every request. Inside a die the selector takes the oldest read if the die is
 aged, else the oldest read that matches either lane, else the oldest read.
 Between the idle dies with an eligible read it takes an aged die first, then a
 die whose choice matches a lane, then any die, each by round-robin starting at
 the die after the one served last. A matching
 read goes to the lane it matches (lane 0 if both), any other read to the lane
-named by a round-robin pointer.
+named by a round-robin pointer, which moves to the other lane after each read
+that it assigns.
 
 Each die has an 8-bit age counter. It counts the channel's turns in which a
 read was issued while the die was idle with an eligible read and its oldest
-read was not the one issued, and it clears when the oldest read issues. The die is aged while the counter is at
-least AGE_LIMIT. With AGE_LIMIT at zero every die is aged and each die issues
+read was not the one issued, and it clears when the oldest read issues. The
+die is aged while the counter is at least AGE_LIMIT. A written AGE_LIMIT
+governs the selections from the fourth cycle after its packet leaves intake. With AGE_LIMIT at zero every die is aged and each die issues
 strictly in age order.
 
 11 Reset and modes
@@ -369,7 +381,8 @@ shift    1            1          0             scan_clk
 ==============
 
 A write of 1 to CONTROL bit 0 in bist mode clears the fail bits and starts the
-march on all 25 macros at once. The march runs March C- twice, first with a
+march on all 25 macros at once. The march runs once per reset. A write of
+CONTROL while the march runs or after it has finished is ignored. The march runs March C- twice, first with a
 solid background and then with an alternating background, in which bit i of
 every word holds (i mod 2) XOR the operation's data bit, 5,120 operations in
 all. The wrapper

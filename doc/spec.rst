@@ -62,7 +62,9 @@ A read passes through the design in these steps.
     per cycle, on the 64-bit completion link.
 
 Intake stalls without loss when the read's die has no credit, its host queue
-holds 128 reads, or all 64 slots are pinned. The word layouts are
+holds 128 reads, or all 64 slots are pinned. A read also waits one cycle when
+the read before it went to the same channel and that read's bank write falls
+in the channel's turn (section 4.4). The word layouts are
 given in the Smolikas-RCS interface specification, section 6.
 
 3 Units
@@ -137,8 +139,9 @@ and no refill is in flight, and otherwise it joins the overflow tail.
 
 The selector serves the four channels of a partition in rotation, so each
 channel has a turn every 4 cycles. A channel is passed over while its sampled
-``chan_ready`` is low or its lane request is still waiting. A die is
-eligible when it is idle and holds a read whose bank write has been launched.
+``chan_ready`` is low or its lane request is still waiting. A lane request
+sent in the turn itself does not pass the channel over. A die is eligible when
+it is idle and holds a read whose bank write has been launched.
 
 The choices are made in the order given below.
 
@@ -160,8 +163,9 @@ only, because the lane compares the key tag of every request with the schedule
 it holds. A retire clears every lane slot register equal to the retired slot.
 
 Each die has an 8-bit saturating age counter. It counts the channel's turns in
-which the die was eligible and its oldest read was not issued, and it clears
-when the oldest read issues. The die is aged while the counter is at least
+which a read was issued while the die was idle with an eligible read and its
+oldest read was not the one issued, and it clears when the oldest read
+issues. The die is aged while the counter is at least
 AGE_LIMIT. AGE_LIMIT at zero makes every die issue strictly in age order.
 
 4.4 Bank port
@@ -178,9 +182,24 @@ Priority    Request                 Note
 4           refill read             waits while a write or issue read is served
 ==========  ======================  ==========================================
 
-Because the write is never delayed, the partition needs no write buffer and
-takes one entry per cycle even into one channel. An entry becomes eligible in
-the cycle its write is launched, so a read never overtakes its own write.
+The write is never delayed, so the partition needs no write buffer. An issue
+read that waits behind a write launches in the next cycle, because the top
+never sends a write into the cycle after a write of the same channel in that
+channel's turn. The top keeps the partitions' turn phase for this. Its phase
+counter leaves reset in the same cycle as theirs, and a read admitted at
+intake is written into its bank six cycles later, so a read whose write would
+fall in that cycle waits one cycle at admission.
+
+Intake therefore takes one read per cycle, except that a burst of reads into
+one channel is taken at three reads in every four cycles. A single port has no
+more room while the channel's issue reads take one cycle in four. An entry
+becomes eligible in the cycle its write is launched, so a read never overtakes
+its own write.
+
+Issue reads return their die's credit to the top in the cycle they launch,
+one credit per cycle per partition. A credit that waits goes before every
+launch. Launches fall in their channel's turn or the cycle after, so at most
+one credit waits and it leaves before its channel's next turn.
 
 4.5 Channel and lane transfers
 ------------------------------
@@ -196,7 +215,10 @@ Each channel has a lane request holding register. A selection places its
 request there, and each lane's arbiter sends one waiting request per cycle in
 round-robin order of the channels. Two channels can therefore form requests
 for one lane in the same cycle (one of them delayed by a bank write) without
-loss. A channel whose request waits is passed over by the selector.
+loss. A channel whose request waits is passed over by the selector. The
+selector sees each grant from a register, which repeats the lane arbitration
+on the next cycle's requests, so the arbiter is not in the path of the
+selection.
 
 Each die serves one read at a time. The done check accepts a done event only
 when the named die is busy with the same reorder tag, and drops and counts
@@ -224,7 +246,9 @@ edge 4 + k      read data in the read-data register, descriptor on the pin
 
 The descriptor is on the pin in cycle 4 to 7, which meets the limit of 7
 cycles. An issue read that meets a bank write adds one cycle, which the
-limit allows because it holds with no write pending.
+limit allows because it holds with no write pending. Its lane request is then
+sent in the channel's next turn, and that turn is still taken, so each channel
+keeps a selection every 4 cycles.
 
 The bound of two descriptors after ``chan_ready`` falls follows from the same
 pipeline. A low level at the pin in cycle t is sampled at edge t + 1 and
