@@ -205,27 +205,71 @@ module rcs_top_intake
   // the cycles where its phase counter equals c, and a read admitted here is
   // written into its channel's bank six cycles later. Both counters leave
   // reset in the same cycle, so land_phase_q is the partition's phase in the
-  // cycle where a read admitted now is written. A read whose write would
-  // follow a write of the same channel in that channel's turn waits one
-  // cycle, so an issue read delayed by the turn's write launches in the next
-  // cycle.
-  logic [1:0] land_phase_q;
-  logic       turn_write_q;
-  logic [3:0] turn_channel_q;
-  logic       turn_clear;
+  // cycle where a read admitted now is written, and frame_offset is that
+  // cycle's place in the channel's frame of four cycles from its turn.
+  logic [1:0]      land_phase_q;
+  logic [3:1]      history_valid;
+  logic [3:1][3:0] history_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_phase_q <= 2'd2;
-      turn_write_q <= 1'b0;
+      land_phase_q  <= 2'd2;
+      history_valid <= '0;
     end else begin
-      land_phase_q <= land_phase_q + 2'd1;
-      turn_write_q <= read_valid & (read_channel[1:0] == land_phase_q);
+      land_phase_q  <= land_phase_q + 2'd1;
+      history_valid <= {history_valid[2:1], read_valid};
     end
-    turn_channel_q <= read_channel;
+    history_channel <= {history_channel[2:1], read_channel};
   end
 
-  assign turn_clear = ~(turn_write_q & (turn_channel_q == read_channel));
+  // Writes of the same channel earlier in the frame
+  logic [1:0] frame_offset;
+  logic [3:1] frame_write;
+  logic       frame_full;
+
+  assign frame_offset = land_phase_q - read_channel[1:0];
+
+  for (genvar k = 1; k <= 3; k++) begin : g_frame
+    assign frame_write[k] = history_valid[k] & (history_channel[k] == read_channel)
+                          & (2'(k) <= frame_offset);
+  end
+
+  assign frame_full = (frame_write[1] & frame_write[2]) | (frame_write[1] & frame_write[3])
+                    | (frame_write[2] & frame_write[3]);
+
+  // A channel that returned a credit in the last 16 cycles is issuing. A die
+  // with WINDOW_DEPTH or more reads outstanding may have reads in its overflow
+  // list, and each issue from it then needs a refill read.
+  logic [15:0] refill_channel;
+
+  for (genvar c = 0; c < 16; c++) begin : g_refill
+    logic [3:0] issue_timer_q;
+    logic [7:0] deep;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_timer_q <= 4'd0;
+      end else if (give_high[c / 4][c % 4]) begin
+        issue_timer_q <= 4'd15;
+      end else if (issue_timer_q != 4'd0) begin
+        issue_timer_q <= issue_timer_q - 4'd1;
+      end
+    end
+
+    for (genvar d = 0; d < 8; d++) begin : g_die
+      assign deep[d] = credit_q[c * 8 + d] <= 5'(DIE_CREDITS - WINDOW_DEPTH);
+    end
+
+    assign refill_channel[c] = (issue_timer_q != 4'd0) & (|deep);
+  end
+
+  // After a write in the channel's turn the next cycle stays free for the
+  // delayed issue read. An issuing channel whose dies may need refills takes
+  // at most two writes a frame, which leaves a cycle for the refill.
+  logic turn_clear;
+
+  assign turn_clear = ~(frame_offset == 2'd1 & frame_write[1])
+                    & ~(refill_channel[read_channel] & frame_full);
 
   // Admission
   logic read_admit;
