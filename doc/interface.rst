@@ -158,8 +158,10 @@ intake until the response of the earlier one has been transferred.
 waits at intake. Behind it at most two further packets are accepted and held
 in order, and ``host_req_ready`` is then low until the waiting packet
 proceeds. A held packet is never lost or reordered. A read to the same
-channel as the read before it may wait one cycle, so a burst of reads into one
-channel is taken at three reads in every four cycles.
+channel as one of the three reads before it may wait, so a burst of reads into
+one channel is taken at three reads in every four cycles, and at two while
+that channel issues and one of its dies has at least four reads outstanding
+(design specification, section 4.4).
 
 5 Completion words
 ==================
@@ -273,6 +275,7 @@ all four ways of a bucket hold pinned slots     a way is replaced by round-robin
 all 64 slots pinned                             intake stalls until a completion releases a slot
 write and issue read on one bank                write first, the issue read waits one cycle
 write in a channel's turn, then its next read   the read waits one cycle at intake
+third write to an issuing channel in a frame    the read waits at intake (design specification, section 4.4)
 write and refill read on one bank               write first, the refill read waits
 issue read and refill read on one bank          issue read first
 arrival while a refill of that die is in flight arrival joins the overflow tail, age order is kept

@@ -62,9 +62,9 @@ A read passes through the design in these steps.
     per cycle, on the 64-bit completion link.
 
 Intake stalls without loss when the read's die has no credit, its host queue
-holds 128 reads, or all 64 slots are pinned. A read also waits one cycle when
-the read before it went to the same channel and that read's bank write falls
-in the channel's turn (section 4.4). The word layouts are
+holds 128 reads, or all 64 slots are pinned. A read to the same channel as
+one of the three reads before it may also wait, to keep bank cycles free for
+the channel's issue and refill reads (section 4.4). The word layouts are
 given in the Smolikas-RCS interface specification, section 6.
 
 3 Units
@@ -182,19 +182,26 @@ Priority    Request                 Note
 4           refill read             waits while a write or issue read is served
 ==========  ======================  ==========================================
 
-The write is never delayed, so the partition needs no write buffer. An issue
-read that waits behind a write launches in the next cycle, because the top
-never sends a write into the cycle after a write of the same channel in that
-channel's turn. The top keeps the partitions' turn phase for this. Its phase
-counter leaves reset in the same cycle as theirs, and a read admitted at
-intake is written into its bank six cycles later, so a read whose write would
-fall in that cycle waits one cycle at admission.
+The write is never delayed, so the partition needs no write buffer. Intake
+spaces the writes instead. It keeps the partitions' turn phase, since its
+phase counter leaves reset in the same cycle as theirs and a read admitted at
+intake is written into its bank six cycles later. A channel's frame is the
+four cycles that begin with its turn, and a read waits at admission when its
+write would break either rule below.
 
-Intake therefore takes one read per cycle, except that a burst of reads into
-one channel is taken at three reads in every four cycles. A single port has no
-more room while the channel's issue reads take one cycle in four. An entry
-becomes eligible in the cycle its write is launched, so a read never overtakes
-its own write.
+* A write in the channel's turn leaves the next cycle free, so an issue read
+  that waits behind it launches in that cycle.
+* While the channel is issuing (it has returned a credit in the last 16
+  cycles) and one of its dies has at least ``WINDOW_DEPTH`` reads
+  outstanding, the frame takes at most two writes. The other two cycles carry
+  the issue read and the refill read that the issue causes, since a die whose
+  overflow list is in use issues only from a complete window.
+
+Intake therefore takes one read per cycle into different channels. A burst
+into one channel is taken at three reads in every four cycles, and at two
+while the channel issues from dies that may need refills. A single port has no
+more room for the channel's reads. An entry becomes eligible in the cycle its
+write is launched, so a read never overtakes its own write.
 
 Issue reads return their die's credit to the top in the cycle they launch,
 one credit per cycle per partition. A credit that waits goes before every
