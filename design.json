@@ -59,8 +59,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=phases",
-      "+test=window",
+      "+test=phases,turn_phase",
+      "+test=window,bank_stream",
       "+test=tags",
       "+test=drain",
       "+test=reset",

@@ -55,8 +55,8 @@
     "instance": "dut.u_quad0",
     "plusargs": [
       "+test=workload",
-      "+test=phases",
-      "+test=window",
+      "+test=phases,turn_phase",
+      "+test=window,bank_stream",
       "+test=tags",
       "+test=drain",
       "+test=reset",

@@ -125,10 +125,12 @@ module rcs_tb;
   localparam int unsigned DONE_WAIT_LIMIT = 8;
 
   string       test_name;
+  string       test_list [$];
   int unsigned seed;
   int unsigned rng;
   int unsigned error_count;
   int unsigned max_cycles;
+  int unsigned run_start;
   real         period_ns;
   int unsigned period_ps;
   int unsigned reset_low_cycles;
@@ -244,6 +246,17 @@ module rcs_tb;
   int unsigned  window_drain_idle;
   bit           log_accepts;
   int unsigned  accept_log [$];
+
+  // Pin history of a channel under a burst check
+  bit           burst_log_on;
+  int unsigned  burst_channel;
+  int unsigned  burst_log_start;
+  bit           burst_prior_desc;
+  bit           burst_prior_deep;
+  bit           burst_desc [$];
+  bit           burst_deep [$];
+  int unsigned  last_desc_cycle [16];
+  bit           last_desc_seen [16];
   bit           latency_armed [16];
   int unsigned  latency_seen  [4][8];
   int unsigned  latency_trials;
@@ -266,6 +279,36 @@ module rcs_tb;
   bit           last_desc_lane [16];
   bit           lane_log_on;
   int unsigned  lane_log [$];
+
+  // Turn phase of each channel position, from the cycles of its descriptors
+  logic [3:0]   turn_mask [4];
+  bit           turn_reported [4];
+  int unsigned  turn_last_cycle [4];
+  int unsigned  turn_last_channel [4];
+
+  // Stream phase whose bank writes meet the turn of each channel position
+  int unsigned  turn_stream_phase [4];
+  bit           turn_stream_known [4];
+
+  // Descriptor gaps of watched channels
+  bit           gap_watch [16];
+  bit           gap_seen [16];
+  bit           gap_armed [16];
+  int unsigned  gap_last [16];
+  int unsigned  gap_low_at [16];
+  int unsigned  gap_die [16];
+  int unsigned  gap_entry [16];
+  int unsigned  gap_histogram [16][12];
+  int unsigned  gap_checked [16];
+  int unsigned  gap_longest [16];
+  int unsigned  gap_over [16];
+  int unsigned  desc_log [16][$];
+
+  // Reads known to sit in their die's window
+  bit           r_direct   [4096];
+  bit           die_spilled [128];
+  int unsigned  die_in_flight [128];
+  int unsigned  die_done_at [128];
 
   // Round robin between dies and done event waits
   int unsigned  die_pointer [16];
@@ -420,7 +463,14 @@ module rcs_tb;
     end
     for (int d = 0; d < 128; d++) begin
       die_pending[d].delete();
-      die_bypass[d] = 0;
+      die_bypass[d]    = 0;
+      die_spilled[d]   = 0;
+      die_in_flight[d] = 0;
+      die_done_at[d]   = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      turn_mask[p]     = 0;
+      turn_reported[p] = 0;
     end
     for (int s = 0; s < 64; s++) begin
       slot_count[s] = 0;
@@ -680,6 +730,10 @@ module rcs_tb;
       die_pending[die_index].delete(position);
     end
     die_last_issue[die_index] = cycle;
+    die_in_flight[die_index]  = die_in_flight[die_index] + 1;
+    if (die_pending[die_index].size() == 0) begin
+      die_spilled[die_index] = 0;
+    end
     for (int i = 0; i < die_pending[die_index].size(); i++) begin
       if (cycle - r_accept[die_pending[die_index][i]] < 16) begin
         arrival_offset[16 - (cycle - r_accept[die_pending[die_index][i]])] =
@@ -761,6 +815,10 @@ module rcs_tb;
       r_done_at[entry] = cycle;
       done_total       = done_total + 1;
       die_done[channel * 8 + die] = die_done[channel * 8 + die] + 1;
+      die_done_at[channel * 8 + die] = cycle;
+      if (die_in_flight[channel * 8 + die] > 0) begin
+        die_in_flight[channel * 8 + die] = die_in_flight[channel * 8 + die] - 1;
+      end
       slot_count[r_slot[entry]] = slot_count[r_slot[entry]] - 1;
       key_count[r_key[entry]]   = key_count[r_key[entry]] - 1;
     end else begin
@@ -900,7 +958,14 @@ module rcs_tb;
         accept_count[queue] = (accept_count[queue] + 1) % 256;
         outstanding[queue]  = outstanding[queue] + 1;
         die_index = word[103:100] * 8 + word[99:97];
+
+        // A read enters the window at once while the die has never used its
+        // overflow list since it was last empty, so no refill can be ahead
+        r_direct[entry] = die_pending[die_index].size() < WINDOW_DEPTH && !die_spilled[die_index];
         die_pending[die_index].push_back(entry);
+        if (die_pending[die_index].size() > WINDOW_DEPTH) begin
+          die_spilled[die_index] = 1;
+        end
         if (die_pending[die_index].size() > 17 + intake_held) begin
           credit_excess = credit_excess + 1;
           if (credit_excess == 1) begin
@@ -973,6 +1038,327 @@ module rcs_tb;
     endcase
   endfunction
 
+  // ==========================================================================
+  // Issue timing
+  // ==========================================================================
+
+  // A selection is made in the channel's turn and its descriptor follows 3
+  // cycles later, or 4 after a bank write, so the descriptors of a channel
+  // position fall on at most two adjacent values of the cycle modulo 4. All
+  // partitions leave reset together, so their positions share one turn.
+  function automatic void check_turn(int unsigned channel);
+    int unsigned position;
+    logic [3:0]  seen;
+    position = channel % 4;
+    seen     = turn_mask[position] | (4'b0001 << (cycle % 4));
+    if (!(seen inside {4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100, 4'b1001})) begin
+      if (!turn_reported[position]) begin
+        turn_reported[position] = 1;
+        fail($sformatf("partition %0d channel %0d descriptor in a cycle %0d modulo 4, while channel %0d descriptors since reset came in cycles %s modulo 4 (last on channel %0d in cycle %0d): an issue read waited two cycles or more behind bank writes",
+                       channel / 4, channel, cycle % 4, position, mask_text(turn_mask[position]),
+                       turn_last_channel[position], turn_last_cycle[position]));
+      end
+      return;
+    end
+    turn_mask[position]         = seen;
+    turn_last_cycle[position]   = cycle;
+    turn_last_channel[position] = channel;
+    for (int other = 0; other < 4; other++) begin
+      if (other != position && $countones(seen) == 2 && turn_mask[other] == seen && !turn_reported[position]) begin
+        turn_reported[position] = 1;
+        fail($sformatf("partition %0d channel %0d: channel positions %0d and %0d both have descriptors in cycles %s modulo 4, so they share a turn",
+                       channel / 4, channel, other, position, mask_text(seen)));
+      end
+    end
+  endfunction
+
+  function automatic string mask_text(logic [3:0] mask);
+    string text;
+    text = "";
+    for (int r = 0; r < 4; r++) begin
+      if (mask[r]) begin
+        text = {text, text.len() > 0 ? "," : "", $sformatf("%0d", r)};
+      end
+    end
+    return {"{", text, "}"};
+  endfunction
+
+  // Gap limit while a channel holds an eligible read. The next turn comes 0
+  // or 1 cycle after a descriptor, and its descriptor 3 or 4 cycles later.
+  // The check needs chan_ready high at the pin from the cycle before the
+  // descriptor on, so that the port register holds it high at that turn.
+  localparam int unsigned GAP_LIMIT = 5;
+
+  function automatic void watch_gaps(int unsigned channel, bit on);
+    gap_watch[channel]   = on;
+    gap_seen[channel]    = 0;
+    gap_armed[channel]   = 0;
+    gap_low_at[channel]  = cycle;
+    gap_checked[channel] = 0;
+    gap_longest[channel] = 0;
+    gap_over[channel]    = 0;
+    for (int g = 0; g < 12; g++) begin
+      gap_histogram[channel][g] = 0;
+    end
+    desc_log[channel].delete();
+  endfunction
+
+  // A die that is idle and holds a read in its window, written long ago.
+  // Idle counts from 4 cycles after the done event and written from 16
+  // cycles after acceptance, beyond the intake hold and the 6 cycles to
+  // the bank write.
+  function automatic bit eligible_die(int unsigned channel, output int unsigned die,
+                                      output int unsigned entry);
+    for (int d = 0; d < 8; d++) begin
+      int unsigned die_index;
+      die_index = channel * 8 + d;
+      if (die_in_flight[die_index] == 0 && cycle - die_done_at[die_index] >= 4) begin
+        foreach (die_pending[die_index][i]) begin
+          if (r_direct[die_pending[die_index][i]] && cycle - r_accept[die_pending[die_index][i]] >= 16) begin
+            die   = d;
+            entry = die_pending[die_index][i];
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void step_gaps();
+    for (int c = 0; c < 16; c++) begin
+      if (gap_watch[c]) begin
+        if (!chan_ready[c] || lane_ready[(c / 4) * 2 +: 2] != 2'b11) begin
+          gap_low_at[c] = cycle;
+          gap_armed[c]  = 0;
+        end
+        if (chan_desc_valid[c]) begin
+          int unsigned gap;
+          if (gap_seen[c]) begin
+            gap = cycle - gap_last[c];
+            gap_histogram[c][gap < 11 ? gap : 11] = gap_histogram[c][gap < 11 ? gap : 11] + 1;
+            if (gap_armed[c]) begin
+              gap_checked[c] = gap_checked[c] + 1;
+              if (gap > gap_longest[c]) begin
+                gap_longest[c] = gap;
+              end
+            end
+          end
+          gap_seen[c] = 1;
+          gap_last[c] = cycle;
+          desc_log[c].push_back(cycle);
+          gap_armed[c] = cycle - gap_low_at[c] >= 2 && eligible_die(c, gap_die[c], gap_entry[c]);
+        end else if (gap_armed[c] && cycle - gap_last[c] > GAP_LIMIT) begin
+          gap_armed[c]   = 0;
+          gap_checked[c] = gap_checked[c] + 1;
+          gap_over[c]    = gap_over[c] + 1;
+          if (gap_over[c] == 1) begin
+            fail($sformatf("partition %0d channel %0d: no descriptor for %0d cycles after the one in cycle %0d, while chan_ready was high and die %0d was idle with a read in its window accepted in cycle %0d (limit %0d cycles)",
+                           c / 4, c, cycle - gap_last[c], gap_last[c], gap_die[c], r_accept[gap_entry[c]],
+                           GAP_LIMIT));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void print_gaps(string label, int unsigned channel);
+    $write("%s: channel %0d descriptor gaps (cycles:count)", label, channel);
+    for (int g = 1; g < 12; g++) begin
+      if (gap_histogram[channel][g] > 0) begin
+        $write(" %0d%s:%0d", g, g == 11 ? "+" : "", gap_histogram[channel][g]);
+      end
+    end
+    $display(", %0d gaps checked against %0d cycles, longest checked %0d, %0d over the limit",
+             gap_checked[channel], GAP_LIMIT, gap_longest[channel], gap_over[channel]);
+  endfunction
+
+  // Descriptors of a channel in cycles first to last
+  function automatic int unsigned count_descriptors(int unsigned channel, int unsigned first,
+                                                    int unsigned last);
+    int unsigned count;
+    count = 0;
+    foreach (desc_log[channel][i]) begin
+      if (desc_log[channel][i] >= first && desc_log[channel][i] <= last) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Burst acceptance
+  // ==========================================================================
+
+  // A burst into one channel is taken at three reads in every four cycles,
+  // and at two while the channel issues (a credit in the last 16 cycles) and
+  // one of its dies holds WINDOW_DEPTH reads. The pins show a credit as the
+  // descriptor one cycle later, and the bench counts a read from its accept
+  // to its descriptor, so its die counts never fall below the partition's.
+  // Intake decides up to BURST_GUARD cycles away from the pins (packet to
+  // admission and packets held), so a window is held to three reads when no
+  // descriptor or no deep die comes within that margin. Every other window,
+  // also one whose state the pins cannot tell, is held to two.
+  localparam int BURST_GUARD = 8;
+
+  function automatic void watch_burst(int unsigned channel);
+    burst_log_on     = 1;
+    burst_channel    = channel;
+    burst_log_start  = cycle;
+    burst_prior_desc = last_desc_seen[channel] && cycle - last_desc_cycle[channel] <= 16 + BURST_GUARD + 18;
+    burst_prior_deep = 0;
+    for (int d = 0; d < 8; d++) begin
+      if (die_pending[channel * 8 + d].size() >= WINDOW_DEPTH) begin
+        burst_prior_deep = 1;
+      end
+    end
+    burst_desc.delete();
+    burst_deep.delete();
+  endfunction
+
+  function automatic void step_burst();
+    bit deep;
+    for (int c = 0; c < 16; c++) begin
+      if (chan_desc_valid[c]) begin
+        last_desc_cycle[c] = cycle;
+        last_desc_seen[c]  = 1;
+      end
+    end
+    if (burst_log_on) begin
+      deep = 0;
+      for (int d = 0; d < 8; d++) begin
+        if (die_pending[burst_channel * 8 + d].size() >= WINDOW_DEPTH) begin
+          deep = 1;
+        end
+      end
+      burst_desc.push_back(chan_desc_valid[burst_channel]);
+      burst_deep.push_back(deep);
+    end
+  endfunction
+
+  // Descriptor or deep die of the logged channel in cycles first to last.
+  // Cycles before the log take the state found at its start, and cycles
+  // after it count as both.
+  function automatic bit burst_seen(bit deep, int first, int last);
+    int start;
+    start = int'(burst_log_start);
+    if (first < start && (deep ? burst_prior_deep : burst_prior_desc)) begin
+      return 1;
+    end
+    if (last >= start + int'(burst_desc.size())) begin
+      return 1;
+    end
+    for (int t = first < start ? start : first; t <= last; t++) begin
+      if (deep ? burst_deep[t - start] : burst_desc[t - start]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int unsigned burst_need(int start);
+    if (burst_seen(0, start - BURST_GUARD - 18, start + 3 + BURST_GUARD + 2) &&
+        burst_seen(1, start - BURST_GUARD, start + 3 + BURST_GUARD)) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  // Burst into one channel. With three_only set, every window of the burst
+  // must be held to three reads.
+  task automatic check_burst(string label, int unsigned channel, int unsigned count, bit three_only = 0);
+    int          first;
+    int          last;
+    int          bound;
+    int          placed;
+    int unsigned need [$];
+    bit          lazy [$];
+    int unsigned windows [4];
+    int unsigned fewest [4];
+    int unsigned fewest_at [4];
+    int unsigned index;
+
+    // Pins logged past the last accept for the classification
+    wait_cycles(BURST_GUARD + 6);
+    burst_log_on = 0;
+    if (accept_log.size() != count) begin
+      fail($sformatf("%s logged %0d accepts of %0d reads", label, accept_log.size(), count));
+      return;
+    end
+    first = int'(accept_log[0]);
+    last  = int'(accept_log[count - 1]);
+    for (int start = first; start <= first + 4 * int'(count); start++) begin
+      need.push_back(burst_need(start));
+    end
+
+    // Fewest accepts in four consecutive cycles
+    for (int k = 2; k <= 3; k++) begin
+      windows[k]   = 0;
+      fewest[k]    = 4;
+      fewest_at[k] = 0;
+    end
+    index = 0;
+    for (int start = first; start + 3 <= last; start++) begin
+      int unsigned taken;
+      int unsigned k;
+      while (int'(accept_log[index]) < start) begin
+        index = index + 1;
+      end
+      taken = 0;
+      for (int i = index; i < count && int'(accept_log[i]) <= start + 3; i++) begin
+        taken = taken + 1;
+      end
+      k          = need[start - first];
+      windows[k] = windows[k] + 1;
+      if (taken < fewest[k]) begin
+        fewest[k]    = taken;
+        fewest_at[k] = start;
+      end
+    end
+
+    // Longest burst that these minimums allow, each read as late as they permit
+    lazy.push_back(1);
+    placed = 1;
+    bound  = 1;
+    while (placed < int'(count) && bound < need.size()) begin
+      bit forced;
+      forced = 0;
+      for (int start = bound - 3 < 0 ? 0 : bound - 3; start <= bound; start++) begin
+        int taken;
+        taken = 0;
+        for (int t = start; t < bound; t++) begin
+          taken = taken + lazy[t];
+        end
+        if (taken + (start + 3 - bound) < int'(need[start])) begin
+          forced = 1;
+        end
+      end
+      lazy.push_back(forced);
+      placed = placed + forced;
+      bound  = bound + 1;
+    end
+
+    $display("%s: %0d reads into channel %0d accepted in cycles %0d to %0d, %0d cycles with %0d holes (window minimums allow %0d cycles); %0d windows held to three reads, fewest %0d; %0d held to two, fewest %0d",
+             label, count, channel, first, last, last - first + 1, last - first + 1 - int'(count), bound,
+             windows[3], windows[3] > 0 ? fewest[3] : 0, windows[2], windows[2] > 0 ? fewest[2] : 0);
+    if (last - first + 1 > bound) begin
+      fail($sformatf("%s: %0d reads into channel %0d took %0d cycles from first to last accept, the window minimums allow %0d",
+                     label, count, channel, last - first + 1, bound));
+    end
+    if (windows[3] > 0 && fewest[3] < 3) begin
+      fail($sformatf("%s: channel %0d burst took %0d reads in cycles %0d to %0d, the rule is three reads in every four cycles while the channel is not issuing or none of its dies holds %0d reads",
+                     label, channel, fewest[3], fewest_at[3], fewest_at[3] + 3, WINDOW_DEPTH));
+    end
+    if (windows[2] > 0 && fewest[2] < 2) begin
+      fail($sformatf("%s: channel %0d burst took %0d reads in cycles %0d to %0d, the rule is two reads in every four cycles while the channel issues from deep dies",
+                     label, channel, fewest[2], fewest_at[2], fewest_at[2] + 3));
+    end
+    if (three_only && windows[2] > 0) begin
+      fail($sformatf("%s: %0d windows of the burst into channel %0d were not held to three reads, so the three-in-four rate went unchecked there",
+                     label, windows[2], channel));
+    end
+  endtask
+
   always @(negedge core_clk) begin
     bit response_now;
     #0.001;
@@ -986,6 +1372,10 @@ module rcs_tb;
           fail($sformatf("port active in reset: host_req_ready %0b host_cpl_valid %0b chan_desc_valid 0x%04h chan_done_ready 0x%04h lane_req_valid 0x%02h",
                          host_req_ready, host_cpl_valid, chan_desc_valid, chan_done_ready, lane_req_valid));
         end
+      end
+      for (int p = 0; p < 4; p++) begin
+        turn_mask[p]     = 0;
+        turn_reported[p] = 0;
       end
       last_progress = cycle;
     end else begin
@@ -1015,6 +1405,7 @@ module rcs_tb;
         for (int c = 0; c < 16; c++) begin
           if (chan_desc_valid[c]) begin
             check_descriptor(c, chan_desc_data[c*DESC_BITS +: DESC_BITS]);
+            check_turn(c);
           end
         end
         for (int l = 0; l < 8; l++) begin
@@ -1038,6 +1429,9 @@ module rcs_tb;
           done_wait[c] = 0;
         end
       end
+
+      step_gaps();
+      step_burst();
 
       // Completion link, held stable until it transfers
       if (cpl_last_valid && !cpl_last_ready && (!host_cpl_valid || host_cpl_data != cpl_last_data)) begin
@@ -1130,8 +1524,8 @@ module rcs_tb;
       fail("no transfer on any port for 4000 cycles with work outstanding");
       finish_run();
     end
-    if (cycle > max_cycles) begin
-      fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+    if (cycle - run_start > max_cycles) begin
+      fail($sformatf("watchdog: test exceeds %0d cycles", max_cycles));
       finish_run();
     end
     if (error_count > 30) begin
@@ -1574,6 +1968,8 @@ module rcs_tb;
     send_read(0, gen_tags[0], 0, 0);
     send_read(1, gen_tags[1], 1, 0);
     wait_quiet();
+    watch_gaps(channel, 1);
+    watch_burst(channel);
     accept_log.delete();
     log_accepts = 1;
     for (int k = 0; k < 128; k++) begin
@@ -1581,16 +1977,33 @@ module rcs_tb;
     end
     wait_host_empty();
     log_accepts = 0;
-    if (accept_log.size() != 128) begin
-      fail($sformatf("R3 burst logged %0d accepts", accept_log.size()));
-    end else begin
-      $display("R3 burst of 128 accepted in %0d cycles", accept_log[127] - accept_log[0] + 1);
-      if (accept_log[127] - accept_log[0] != 127) begin
-        fail($sformatf("R3 burst to one channel took %0d cycles for 128 reads, intake is one per cycle",
-                       accept_log[127] - accept_log[0] + 1));
-      end
-    end
+    check_burst("R3 burst", channel, 128);
     wait_quiet();
+    print_gaps("R3 burst", channel);
+    if (gap_checked[channel] < 16) begin
+      fail($sformatf("R3 burst: only %0d descriptor gaps of channel %0d checked", gap_checked[channel], channel));
+    end
+    watch_gaps(channel, 0);
+
+    // Burst into a channel held off with chan_ready low, whose dies fill
+    // past the window without issuing
+    channel = 5;
+    wait_quiet();
+    chan_force_low[channel] = 1;
+    wait_cycles(24);
+    watch_burst(channel);
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 48; k++) begin
+      send_read(k % 15, gen_tags[k % 2], channel, k % 8);
+    end
+    wait_host_empty();
+    log_accepts = 0;
+    check_burst("held burst", channel, 48, 1);
+    chan_force_low[channel] = 0;
+    wait_quiet();
+
+    channel = 9;
     for (int p = 0; p < 4; p++) begin
       latency_trial(channel, p);
     end
@@ -1652,6 +2065,268 @@ module rcs_tb;
       end
       wait_quiet();
     end
+  endtask
+
+  // Longest gap between descriptors of a channel in cycles first to last
+  function automatic int unsigned longest_gap(int unsigned channel, int unsigned first,
+                                              int unsigned last);
+    int unsigned longest;
+    int unsigned previous;
+    longest  = 0;
+    previous = first;
+    foreach (desc_log[channel][i]) begin
+      if (desc_log[channel][i] >= first && desc_log[channel][i] <= last) begin
+        if (desc_log[channel][i] - previous > longest) begin
+          longest = desc_log[channel][i] - previous;
+        end
+        previous = desc_log[channel][i];
+      end
+    end
+    if (last - previous > longest) begin
+      longest = last - previous;
+    end
+    return longest;
+  endfunction
+
+  // Stream of bank writes into one channel while it issues
+  task automatic run_bank_stream();
+    int unsigned channel;
+    int unsigned rise;
+    int unsigned first;
+    int unsigned last;
+    int unsigned steady;
+    int unsigned expected;
+    max_cycles = 8000;
+    set_tags(2);
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    channel = 14;
+
+    // Slot map warmed, so no read of the stream costs a miss bubble
+    send_read(0, gen_tags[0], 0, 0);
+    send_read(1, gen_tags[1], 1, 0);
+    wait_quiet();
+
+    for (int offset = 0; offset < 4; offset++) begin
+      // Five reads on each die wait behind chan_ready low
+      watch_gaps(channel, 1);
+      chan_force_low[channel] = 1;
+      for (int k = 0; k < 5; k++) begin
+        for (int d = 0; d < 8; d++) begin
+          send_read((k * 8 + d) % 15, gen_tags[d % 2], channel, d);
+        end
+      end
+      wait_host_empty();
+      wait_cycles(20);
+
+      // chan_ready rises in each phase in turn, with the stream behind it
+      wait_phase(offset);
+      chan_force_low[channel] = 0;
+      rise = cycle;
+      watch_burst(channel);
+      accept_log.delete();
+      log_accepts = 1;
+      for (int k = 0; k < 60; k++) begin
+        send_read((k + 3) % 15, gen_tags[k % 2], channel, k % 8);
+      end
+      wait_host_empty();
+      log_accepts = 0;
+      wait_quiet();
+
+      check_burst($sformatf("bank stream %0d", offset), channel, 60);
+      if (gap_low_at[channel] > rise) begin
+        fail($sformatf("bank stream %0d: chan_ready of channel %0d fell in cycle %0d", offset, channel,
+                       gap_low_at[channel]));
+      end
+      if (accept_log.size() == 60) begin
+        first    = accept_log[0];
+        last     = accept_log[59];
+        steady   = count_descriptors(channel, first + 16, last);
+        expected = (last - first - 15) / 4;
+        $display("bank stream %0d: chan_ready rose in cycle %0d, first descriptor %0d cycles later, longest gap %0d cycles while the stream ran, %0d descriptors in the %0d cycles from cycle %0d",
+                 offset, rise, desc_log[channel].size() > 0 ? desc_log[channel][0] - rise : 0,
+                 longest_gap(channel, desc_log[channel].size() > 0 ? desc_log[channel][0] : rise, last),
+                 steady, last - first - 15, first + 16);
+        if (steady + 1 < expected) begin
+          fail($sformatf("bank stream %0d: channel %0d had %0d descriptors in the %0d cycles from cycle %0d while its bank took the stream, a turn every 4 cycles gives %0d",
+                         offset, channel, steady, last - first - 15, first + 16, expected));
+        end
+      end
+      print_gaps($sformatf("bank stream %0d", offset), channel);
+      if (gap_checked[channel] < 10) begin
+        fail($sformatf("bank stream %0d: only %0d descriptor gaps of channel %0d checked", offset,
+                       gap_checked[channel], channel));
+      end
+      watch_gaps(channel, 0);
+    end
+  endtask
+
+  // One trial of reads whose bank writes fall at one phase of the rotation.
+  // Channels first to first + width - 1 hold reads / 8 reads on each die,
+  // the target also takes one read every fourth cycle, and with toggle set
+  // the other channels see chan_ready high for 4 cycles of every 8. The
+  // target's key tag is its own, so its lane requests match one lane and
+  // never meet those of the other channels, which a waiting request would
+  // cost a turn.
+  task automatic turn_trial(string label, int unsigned first, int unsigned width, int unsigned target,
+                            int unsigned phase, int unsigned reads, int unsigned window, bit toggle,
+                            int unsigned offset, logic [15:0] tags [2]);
+    int unsigned start;
+    int unsigned count;
+    int unsigned sent;
+    int unsigned delayed;
+    int unsigned late;
+    wait_quiet();
+
+    // Four channels return one done event per cycle, the partition's whole
+    // forwarding rate, so the host link is stalled and no drain read holds
+    // back a completion
+    cpl_force_low = 1;
+    for (int c = first; c < first + width; c++) begin
+      watch_gaps(c, 1);
+      chan_force_low[c] = 1;
+    end
+    for (int k = 0; k < reads / 8; k++) begin
+      for (int d = 0; d < 8; d++) begin
+        for (int c = first; c < first + width; c++) begin
+          send_read((k * 8 + d + c) % 15, tags[c == target ? 0 : 1], c, d);
+        end
+      end
+    end
+    wait_host_empty();
+    wait_cycles(16);
+    for (int c = first; c < first + width; c++) begin
+      chan_force_low[c] = 0;
+    end
+    wait_cycles(12);
+
+    // Stream accepted in cycles 4n + phase
+    accept_log.delete();
+    log_accepts = 1;
+    sent = 0;
+    while (sent < window / 4 + 4 || host_queue.size() > 0 || host_holding) begin
+      if (toggle) begin
+        for (int c = first; c < first + width; c++) begin
+          if (c != target) begin
+            chan_force_low[c] = ((cycle + offset) / 4) % 2;
+          end
+        end
+      end
+      // A packet offered in cycle n is accepted at the edge that ends it
+      if (sent < window / 4 + 4 && cycle % 4 == phase) begin
+        send_read((sent + 5) % 15, tags[0], target, sent % 8);
+        sent = sent + 1;
+      end
+      tick();
+    end
+    log_accepts = 0;
+    for (int c = first; c < first + width; c++) begin
+      chan_force_low[c] = 0;
+    end
+    if (accept_log.size() == 0) begin
+      fail($sformatf("%s: no stream read accepted", label));
+      cpl_force_low = 0;
+      return;
+    end
+    start = accept_log[0] + 8;
+    foreach (accept_log[i]) begin
+      if (accept_log[i] % 4 != phase || (i > 0 && accept_log[i] - accept_log[i - 1] != 4)) begin
+        fail($sformatf("%s: stream read %0d of channel %0d accepted in cycle %0d, planned in cycles 4n+%0d every 4 cycles",
+                       label, i, target, accept_log[i], phase));
+        break;
+      end
+    end
+
+    // Descriptors of the target delayed by a bank write
+    delayed = 0;
+    late    = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (turn_mask[target % 4] == ((4'b0001 << r) | (4'b0001 << ((r + 1) % 4)))) begin
+        foreach (desc_log[target][i]) begin
+          if (desc_log[target][i] >= start && desc_log[target][i] < start + window) begin
+            late = late + (desc_log[target][i] % 4 == (r + 1) % 4);
+          end
+        end
+        delayed = 1;
+      end
+    end
+    cpl_force_low = 0;
+    wait_quiet();
+
+    for (int c = first; c < first + width; c++) begin
+      count = count_descriptors(c, start, start + window - 1);
+      if (c == target || !toggle) begin
+        $display("%s: channel %0d, %0d descriptors in %0d cycles from cycle %0d (%0d.%03d per cycle), longest gap %0d, %0d gaps checked, %0d over %0d cycles%s",
+                 label, c, count, window, start, (count * 1000 / window) / 1000, (count * 1000 / window) % 1000,
+                 longest_gap(c, start, start + window - 1), gap_checked[c], gap_over[c], GAP_LIMIT,
+                 c == target ? (delayed ? $sformatf(", %0d delayed by a bank write", late) : ", stream channel") : "");
+        // A descriptor comes 3 or 4 cycles after its turn, so the window
+        // edges lose at most one of the window / 4 turns
+        if (count + 1 < window / 4) begin
+          fail($sformatf("%s: channel %0d had %0d descriptors in the %0d cycles from cycle %0d with reads of channel %0d accepted in cycles 4n+%0d, every turn taken gives at least %0d",
+                         label, c, count, window, start, target, phase, window / 4 - 1));
+        end
+      end
+      watch_gaps(c, 0);
+    end
+    if (delayed && width == 1 && late * 2 > count_descriptors(target, start, start + window - 1)) begin
+      turn_stream_phase[target % 4] = phase;
+      turn_stream_known[target % 4] = 1;
+    end
+  endtask
+
+  // Bank writes that meet a channel's turn, one channel and a whole partition
+  task automatic run_turn_phase();
+    logic [15:0] tags [2];
+    int unsigned singles [4];
+    max_cycles = 40000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    singles = '{3, 6, 9, 12};
+    tags    = '{16'h3A51, 16'h5C0E};
+    for (int p = 0; p < 4; p++) begin
+      turn_stream_known[p] = 0;
+    end
+
+    // Slot map warmed, so no read of a stream costs a miss bubble
+    send_read(0, tags[0], 0, 0);
+    send_read(1, tags[1], 1, 0);
+    wait_quiet();
+
+    // One channel issuing
+    foreach (singles[n]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        turn_trial($sformatf("turn phase, one channel, stream in cycles 4n+%0d", phase), singles[n], 1,
+                   singles[n], phase, 48, 240, 0, 0, tags);
+      end
+    end
+
+    // Four channels of a partition issuing
+    foreach (singles[n]) begin
+      if (n == 0 || n == 3) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          turn_trial($sformatf("turn phase, four channels, stream to channel %0d in cycles 4n+%0d",
+                               4 + singles[n] % 4, phase), 4, 4, 4 + singles[n] % 4, phase, 80, 240, 0, 0, tags);
+        end
+      end
+    end
+
+    // Other channels of the partition served in alternate frames, so that
+    // a credit held past the launch of a delayed read would pass its
+    // channel over
+    for (int position = 0; position < 4; position++) begin
+      if (!turn_stream_known[position]) begin
+        fail($sformatf("turn phase: no stream phase delayed the reads of channel position %0d", position));
+      end else begin
+        for (int offset = 0; offset < 4; offset++) begin
+          turn_trial($sformatf("turn phase, other channels alternate (offset %0d), stream to channel %0d in cycles 4n+%0d",
+                               offset, 8 + position, turn_stream_phase[position]), 8, 4, 8 + position,
+                     turn_stream_phase[position], 32, 120, 1, offset, tags);
+        end
+      end
+    end
+    $display("turn phase: channel positions 0 to 3 have descriptors in cycles %s %s %s %s modulo 4",
+             mask_text(turn_mask[0]), mask_text(turn_mask[1]), mask_text(turn_mask[2]), mask_text(turn_mask[3]));
   endtask
 
   // R4 intake, slot map buckets and 64 pinned slots
@@ -2729,6 +3404,7 @@ module rcs_tb;
     error_count = 0;
     cycle       = 0;
     max_cycles  = 60000;
+    run_start   = 0;
     scan_clk    = 0;
     scan_mode   = 0;
     scan_en     = 0;
@@ -2804,23 +3480,46 @@ module rcs_tb;
     rst_n = 1;
     wait_ready_after_reset();
 
-    case (test_name)
-      "workload":   run_workload();
-      "phases":     run_phases();
-      "window":     run_window();
-      "tags":       run_tags();
-      "drain":      run_drain();
-      "reset":      run_reset();
-      "stress":     run_stress();
-      "aging":      run_aging();
-      "config":     run_config();
-      "bist":       run_bist(0);
-      "bist_short": run_bist(1);
-      "order":      run_order();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    // Tests named in a comma-separated list run one after the other
+    test_list.delete();
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(part);
+          part = "";
+        end else begin
+          part = {part, test_name.substr(i, i)};
+        end
       end
-    endcase
+    end
+    foreach (test_list[n]) begin
+      if (n > 0) begin
+        wait_quiet();
+        default_knobs();
+      end
+      run_start = cycle;
+      case (test_list[n])
+        "workload":    run_workload();
+        "phases":      run_phases();
+        "window":      run_window();
+        "tags":        run_tags();
+        "drain":       run_drain();
+        "reset":       run_reset();
+        "stress":      run_stress();
+        "aging":       run_aging();
+        "config":      run_config();
+        "bist":        run_bist(0);
+        "bist_short":  run_bist(1);
+        "order":       run_order();
+        "bank_stream": run_bank_stream();
+        "turn_phase":  run_turn_phase();
+        default: begin
+          fail($sformatf("unknown test %s", test_list[n]));
+        end
+      endcase
+    end
     $display("%s: %0d reads accepted, %0d issued, %0d completed, %0d done events dropped, %0d cycles",
              test_name, accepted, issued, completed, drop_total, cycle);
     if (early_reuse + cfg_overlap + credit_excess > 0) begin
