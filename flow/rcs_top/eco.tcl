@@ -1,14 +1,15 @@
 # ============================================================================
-# eco.tcl  Slew and hold repair on the routed top, in two passes
+# eco.tcl  Slew, setup and hold repair on the routed top
 # ============================================================================
 
 # Sourced by eco_slew.tcl (eco_pass slew) and eco_hold.tcl (eco_pass hold).
-# The slew pass repairs slew on the extracted wires of the routed database,
-# moves slow clock sinks to another leaf and routes what it changed. The
-# hold pass extracts that result again, so that hold is repaired on the new
-# clock connections and new buffers with their wires (in the third ECO
-# attempt on the corrected views, a register moved to another leaf missed
-# hold by 1.5 ps at FF, timed on its new clock connection without wires).
+# The slew pass repairs slew and then setup on the extracted wires of the
+# routed database, moves slow clock sinks to another leaf and routes what it
+# changed. The hold pass extracts that result again, so that hold is
+# repaired on the new clock connections and new buffers with their wires (in
+# the third ECO attempt on the corrected views, a register moved to another
+# leaf missed hold by 1.5 ps at FF, timed on its new clock connection
+# without wires).
 
 source flow/rcs_top/load.tcl
 source flow/rcs_top/fences.tcl
@@ -274,6 +275,14 @@ foreach iterm $far_sinks {
   $iterm connect $new_net
   lappend clock_nets $old_net $new_net
   puts "eco: [[$iterm getInst] getName] moves from [$old_net getName] to [$new_net getName]"
+}
+
+# Setup is repaired in the slew pass, after the slew repair and on the same
+# extracted wires. The cells that it adds or resizes are timed without wires
+# in this session, hence the margin; the hold pass extracts them.
+if {$eco_pass eq "slew"} {
+  repair_timing -setup -setup_margin 10 -skip_gate_cloning
+  report_worst_slack -max
 }
 
 # The stock repair_design is not run here: with no wire estimate loaded it
