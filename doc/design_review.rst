@@ -53,9 +53,15 @@ fix and the test or run that covers it.
        buffer in the second 4-cycle frame.
      - serious
      - The buffer is removed. The write is launched in the cycle after
-       arrival, and the issue read waits one cycle.
-     - bench run test=window (run r13), 128 reads to one channel accepted in
-       128 cycles, then issue latency trials on that channel
+       arrival, and the issue read waits one cycle. Intake spaces a
+       channel's writes so that the delayed issue read and the refill reads
+       find bank cycles: a burst into one channel is taken at three reads in
+       four cycles, or two while the channel issues from deep dies.
+     - bench run test=window (run r17), 128 reads into one channel accepted
+       in 237 cycles with every four-cycle window at its bound and
+       descriptors every 4 cycles, a held burst of 48 reads at three in
+       four, then issue latency trials on that channel; test bank_stream
+       and the bench-wide check that no issue read waits two cycles
    * - R4
      - Two tags hashing to one slot map entry (0x0102 and 0x0201) stalled
        intake for a whole NAND read time.

@@ -254,8 +254,9 @@ edge 4 + k      read data in the read-data register, descriptor on the pin
 The descriptor is on the pin in cycle 4 to 7, which meets the limit of 7
 cycles. An issue read that meets a bank write adds one cycle, which the
 limit allows because it holds with no write pending. Its lane request is then
-sent in the channel's next turn, and that turn is still taken, so each channel
-keeps a selection every 4 cycles.
+sent in the channel's next turn, and that turn is still taken, so a channel
+with an eligible read is selected in every turn unless its lane request waits
+behind another channel's (section 4.5).
 
 The bound of two descriptors after ``chan_ready`` falls follows from the same
 pipeline. A low level at the pin in cycle t is sampled at edge t + 1 and
