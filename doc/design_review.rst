@@ -125,12 +125,13 @@ fix and the test or run that covers it.
      - minor
      - Macro clock pins are made to arrive early, or a hold-buffer channel is
        kept on each pin side. About 1,500 hold cells are counted.
-     - top sign-off (run r14), worst hold +4.4 ps at FF, on a reorder
-       wrapper's write data register into its macro; after the tree every
-       hold buffer at a macro input stood at a partition's channel or lane
-       input (761 in r14), none at an SRAM. Partition sign-off (run
-       r14 on the layout of run r05), hold +6.1 ps at FF, with the banks
-       clocked two tree stages early and no hold buffer on a bank input
+     - the macros' check arcs carry the 10% derate since run r17, so a
+       macro input is held to 55 ps. Partition sign-off (run r17), hold
+       +8.3 ps at FF, with the banks clocked two tree stages early and no
+       hold buffer on a bank input. Top sign-off (run r17) meets hold at
+       every SRAM input and misses it by up to 8.9 ps at FF at the
+       partitions' channel inputs (record r17, section 5.3); the last top
+       to pass is r14's (+4.4 ps at FF against the underived 50 ps)
    * - S1
      - The channel descriptor named no die, so a channel could not tell which
        die a read was meant for.

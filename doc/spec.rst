@@ -740,15 +740,15 @@ and ties, and the top's figures leave out its four partitions.
 ==================  ==========  ==========  ===========  ===========  ==========
 Level               Estimate    Planned     Synthesized  Logic cells  Placed
 ==================  ==========  ==========  ===========  ===========  ==========
-rcs_quad            24,000      40,000      40,418       37,547       42,934
-rcs_top             16,000      47,000      51,142       47,031       57,069
-design, 4 + 1       112,000     207,000     212,814      197,219      228,805
+rcs_quad            24,000      40,000      40,428       37,581       42,787
+rcs_top             16,000      47,000      52,182       47,953       57,052
+design, 4 + 1       112,000     207,000     213,894      198,277      228,200
 ==================  ==========  ==========  ===========  ===========  ==========
 
-The synthesized, logic and placed counts are sign-off's in run r13, on the
-partition's layout of run r05 and the top's layout of run r13. The design does
-not meet the estimate. The partition synthesizes to 1.7 times its estimate and
-the top to 3.2 times, and the placed design holds 2.0 times the 112,000 cells.
+The synthesized, logic and placed counts are sign-off's in run r17. The
+design does not meet the estimate. The partition synthesizes to 1.7 times its
+estimate and the top to 3.3 times, and the placed design holds 2.0 times the
+112,000 cells.
 Section 15.3 gives the cause. No function was cut to come nearer the
 estimate.
 
@@ -764,13 +764,13 @@ against.
 The size check counts the synthesized cells of a level with buffers, ties and
 macros aside, and the top's count leaves the partitions out. The check passes
 while that count is at most 1.5 times the planned size. The table gives the
-bar of each level and the count of run r13 against it.
+bar of each level and the count of run r17 against it.
 
 ==========  ==========  ==========  ===========  ================
 Level       Planned     Bar         Logic cells  Ratio to planned
 ==========  ==========  ==========  ===========  ================
-rcs_quad    40,000      60,000      37,547       0.94
-rcs_top     47,000      70,500      47,031       1.00
+rcs_quad    40,000      60,000      37,581       0.94
+rcs_top     47,000      70,500      47,953       1.02
 ==========  ==========  ==========  ===========  ================
 
 In run r13 the size check judged the earlier planned sizes of 48,000 and

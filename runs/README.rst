@@ -36,6 +36,8 @@ r15    both        clean build,   +17.5     0       +4.4     0         0      56
                    release
 r16    both        top GDS,       +17.5     0       +4.4     0         0      56,978      7,846 (cells)
                    release
+r17    both        GDS, top       +17.3     0       -11.7    0         0      57,052      7,927 (cells)
+                   fails hold
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -69,8 +71,13 @@ The records below give cause, fix and figures.
 * r16_release_1_1.rst (the top's GDS with one copy of each cell, the macro
   reset simulation, sign-off and release runs of both levels on the r15
   build at commit b7daa47; release 1.1)
+* r17_issue_path.rst (issue path repairs, macro check derates, both levels
+  rebuilt; the partition signed off, the top fails hold at the partition
+  channel inputs)
 
 For r05 to r16 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out. The r15 and r16 rows give the top's figures; the partition is the layout
-of r05.
+of r05. The r17 row gives the top's figures (hold the worst of every mode
+and corner, in shift mode at FF); the partition of r17 has +76.6 ps setup
+and +8.3 ps hold.
