@@ -114,7 +114,10 @@ Open items:
   value is 0 and sign-off's two-state gate simulations pass, but no own
   check runs four-state with traffic outside reset.
 * Two mutants survive, argued in record r13: one equivalent at the ports,
-  one that needs `mbist_mode` to change outside reset.
+  one that needs `mbist_mode` to change outside reset. Two more survive at
+  the top in r17 and have no test yet: the deep-die threshold of one
+  channel, and one die's refill launch in its overflow shift (record r17,
+  section 6).
 * The requirements' cell estimate is not met (above).
 * The bench's weaknesses found in r17 (record r17, section 6).
 
