@@ -1,11 +1,15 @@
 .. ============================================================================
-.. r17_issue_path.rst  Issue path repairs, macro check derates, both levels
-..                     rebuilt and signed off
+.. r17_issue_path.rst  Issue path repairs and macro check derates, both
+..                     levels rebuilt, the partition signed off
 .. ============================================================================
 
 ===============================================================
 r17 Issue path repairs and macro check derates, both levels
 ===============================================================
+
+The partition is signed off on the repaired issue path. The top fails
+hold at FF at the partition channel inputs and one slew limit; the cause
+is traced in section 5.3 and not yet repaired.
 
 1 Causes
 ========
@@ -140,6 +144,8 @@ Beside the top's sign-off, ``make -k check-final-floorplan scan-sim-top
 reset-sim-top macro-reset-top flat-timing boundary-clock`` ran the own
 checks on the final databases; the partition's gate-level simulations had
 run before (``make -k scan-sim-quad reset-sim-quad macro-reset-quad``).
+The table gives the steps.
+
 =====================================  ======  ======
 Step                                   Start   End
 =====================================  ======  ======
