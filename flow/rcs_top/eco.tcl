@@ -31,7 +31,6 @@ asap7_read_liberty {SS FF} $flavours {fakeram7_256x32} $quad_libs
 asap7_dont_use
 asap7_wire_rc
 set ::clock_tree_built 1
-top_read_sdc all
 
 set block [ord::get_db_block]
 
@@ -48,6 +47,14 @@ exec env EXTRACT_DB=$eco_input EXTRACT_DIR=$spef_dir EXTRACT_CORNERS=SS \
 set renamed_nets [asap7_rename_instance_nets $block]
 read_spef -corner SS $spef_dir/SS.spef
 read_spef -corner FF $spef_dir/SS.spef
+
+# The constraints are read after the wires. The port budgets count from the
+# register whose clock arrival is nearest the mean, chosen when the SDC is
+# read (at_mean_arrival), so an SDC read before read_spef picks that register
+# on clock nets without wires. In run r17 that register's arrival at FF was
+# 13 ps from the mean on the extracted wires, and the hold pass saw the
+# partitions' channel inputs at +3.9 ps where sign-off read -8.9 ps.
+top_read_sdc all
 
 puts "eco: $eco_input on its extracted wires"
 report_worst_slack -max
@@ -91,6 +98,8 @@ global_route -start_incremental
 # case analysis lifted, and their drivers are repaired:
 # * a buffer or inverter becomes the next stronger one, which keeps its
 #   wires and their SPEF, in any round;
+# * a buffer or inverter with a load more than 80 um away gets instead a
+#   repeater halfway to the loads beyond half that distance;
 # * the largest buffer gets a buffer for the farther half of its loads,
 #   placed at their centroid;
 # * any other driver (a gate, a register, a partition's output) gets a
@@ -151,6 +160,38 @@ proc pin_place {pin} {
   }
   return [$inst getLocation]
 }
+# Distance to a driver's farthest load, in DBU
+proc far_load {driver_pin} {
+  lassign [pin_place $driver_pin] x0 y0
+  set farthest 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+    lassign [pin_place $load] x y
+    set farthest [expr {max($farthest, abs($x - $x0) + abs($y - $y0))}]
+  }
+  return $farthest
+}
+# A place outside every SRAM and partition, the nearest edge of the one it
+# falls in plus 2 um
+proc outside_blocks {x y} {
+  set margin [ord::microns_to_dbu 2.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] cost x y
+  }
+  return [list $x $y]
+}
+# A buffer or inverter whose farthest load lies beyond this distance drives
+# a long wire, whose slew a stronger cell hardly changes: in run r17,
+# place8839 drove place8838 170 um away, and going from BUFx6f to BUFx24
+# left the load pin at 326.5 ps. Such a driver gets a repeater instead.
+set repeat_limit [ord::microns_to_dbu 80.0]
 unset_case_analysis [get_ports scan_en]
 set slew_buffers 0
 set slew_resized 0
@@ -165,7 +206,7 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
     set inst  [sta::sta_to_db_inst $cell]
     set master_name [[$inst getMaster] getName]
     lassign [split [string map {_ASAP7_75t_ |} $master_name] |] kind flavour
-    if {[dict exists $stronger $kind]} {
+    if {[dict exists $stronger $kind] && [far_load $driver_pin] <= $repeat_limit} {
       replace_cell $cell [dict get $stronger $kind]_ASAP7_75t_$flavour
       incr slew_resized
       puts "eco: $master_name [get_full_name $cell] -> [dict get $stronger $kind]_ASAP7_75t_$flavour"
@@ -180,7 +221,23 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
       lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
     }
     set loads [lsort -real -decreasing -index 0 $loads]
-    if {[string match BUFx24* $master_name]} {
+    if {[dict exists $stronger $kind]} {
+      # A long wire: the loads beyond half the farthest distance, behind a
+      # repeater halfway to their centroid
+      set half [expr {[lindex $loads 0 0] / 2}]
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry $loads {
+        if {[lindex $entry 0] < $half} continue
+        lappend far $entry
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+      }
+      set count [llength $far]
+      lassign [outside_blocks [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]] place_x place_y
+      set buffer_cell BUFx12f_ASAP7_75t_R
+    } elseif {[string match BUFx24* $master_name]} {
       # The farther half, at its centroid
       if {[llength $loads] < 4} continue
       set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
