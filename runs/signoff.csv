@@ -13,16 +13,16 @@ rcs_quad,synth_cells,40428
 rcs_quad,timed_endpoints,44080
 rcs_quad,wire_length_um,216475
 rcs_top,bench_reads_per_kcycle,986
-rcs_top,cell_area_um2,7927.2
+rcs_top,cell_area_um2,7982.04
 rcs_top,core_area_um2,93746.3
 rcs_top,die_area_um2,95952.7
 rcs_top,excepted_endpoints,12
 rcs_top,exceptions,11
-rcs_top,hold_slack_ns,-0.011658
+rcs_top,hold_slack_ns,0.001304
 rcs_top,max_delays_ns,0.6
 rcs_top,period_ns,1.111
-rcs_top,power_mw,239.985
-rcs_top,setup_slack_ns,0.017344
+rcs_top,power_mw,240.012
+rcs_top,setup_slack_ns,0.008
 rcs_top,synth_cells,52182
 rcs_top,timed_endpoints,57806
-rcs_top,wire_length_um,477567
+rcs_top,wire_length_um,477928

@@ -25,8 +25,8 @@ MARCH_OPS      = 5120
 IR_RAIL_LIMIT  = 2.5
 IR_SHARE       = {"rcs_quad": 1.0, "rcs_top": 1.5}
 
-LATENCY_RUN = "test=phases"
-MARCH_RUN   = "test=bist"
+LATENCY_TEST = "phases"
+MARCH_TEST   = "bist"
 
 BENCH_DEFAULT = "build/signoff/rtl_top"
 QUAD_DEFAULT  = "build/signoff/rcs_quad/report.json"
@@ -84,6 +84,26 @@ def bench_logs(folder):
     return logs
 
 
+# Runs whose +test list names a test. A run is named after its plusargs
+# joined by commas, so "test=phases,turn_phase,seed=2" runs phases and
+# turn_phase.
+def runs_of_test(logs, test):
+    found = []
+    for run in logs:
+        tests = []
+        key = None
+        for field in run.split(","):
+            if "=" in field:
+                key, field = field.split("=", 1)
+            if key == "test":
+                tests.append(field)
+        if test in tests:
+            found.append(run)
+    if not found:
+        raise Unmeasured(f"no bench run of test {test}")
+    return found
+
+
 # Lines that begin with a prefix, each of which must match its pattern
 def matching_lines(path, prefix, pattern):
     found = []
@@ -105,14 +125,13 @@ def matching_lines(path, prefix, pattern):
 
 def check_latency(folder):
     logs = bench_logs(folder)
-    if LATENCY_RUN not in logs:
-        raise Unmeasured(f"no bench run {LATENCY_RUN}")
+    latency_runs = runs_of_test(logs, LATENCY_TEST)
     worst_max = None
     worst_min = None
     for run, path in sorted(logs.items()):
         summaries = matching_lines(path, "issue latency summary:", SUMMARY)
         phases = matching_lines(path, "issue latency, ", PHASE)
-        if run == LATENCY_RUN and not summaries:
+        if run in latency_runs and not summaries:
             raise Unmeasured(f"{path} has no issue latency summary")
         if not summaries:
             continue
@@ -122,7 +141,7 @@ def check_latency(folder):
         table = {int(match.group(1)): [int(value) for value in match.groups()[1:]] for match in phases[-LATENCY_PHASES:]}
         if sorted(table) != list(range(LATENCY_PHASES)):
             raise Unmeasured(f"{path} lacks the latency of some rise phase")
-        if run == LATENCY_RUN and any(sum(counts) == 0 for counts in table.values()):
+        if run in latency_runs and any(sum(counts) == 0 for counts in table.values()):
             raise Unmeasured(f"{path} measured no latency at some rise phase")
         if trials == 0:
             raise Unmeasured(f"{path} counts no latency trial")
@@ -137,12 +156,11 @@ def check_latency(folder):
 
 def check_march(folder):
     logs = bench_logs(folder)
-    if MARCH_RUN not in logs:
-        raise Unmeasured(f"no bench run {MARCH_RUN}")
+    march_runs = runs_of_test(logs, MARCH_TEST)
     counts = {}
     for run, path in sorted(logs.items()):
         found = matching_lines(path, "march done", MARCH)
-        if run == MARCH_RUN and not found:
+        if run in march_runs and not found:
             raise Unmeasured(f"{path} has no march length")
         for match in found:
             counts.setdefault(run, []).append(int(match.group(1)))
@@ -223,6 +241,10 @@ SELFTEST = [
     ("good",                "latency", None),
     ("good",                "march",   None),
     ("good",                "ir",      None),
+    ("good_test_list",      "latency", None),
+    ("good_test_list",      "march",   None),
+    ("latency_no_run",      "latency", "no bench run of test phases"),
+    ("march_no_run",        "march",   "no bench run of test bist"),
     ("no_report",           "latency", "no report"),
     ("no_report",           "march",   "no report"),
     ("run_failed",          "latency", "did not pass"),
