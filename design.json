@@ -60,9 +60,9 @@
     "plusargs": [
       "+test=workload",
       "+test=phases,turn_phase",
-      "+test=window,bank_stream",
+      "+test=window,bank_stream,frame_limit",
       "+test=tags",
-      "+test=drain",
+      "+test=drain,overflow_full",
       "+test=reset",
       "+test=stress +seed=2",
       "+test=aging",

@@ -255,6 +255,8 @@ module rcs_tb;
   bit           burst_prior_deep;
   bit           burst_desc [$];
   bit           burst_deep [$];
+  bit           burst_sure [$];
+  int unsigned  recent_dies [$];
   int unsigned  last_desc_cycle [16];
   bit           last_desc_seen [16];
   bit           latency_armed [16];
@@ -309,6 +311,14 @@ module rcs_tb;
   bit           die_spilled [128];
   int unsigned  die_in_flight [128];
   int unsigned  die_done_at [128];
+
+  // Turn of channel position 0, cycle modulo 4
+  int unsigned  turn_zero;
+
+  // Frame limit summed over its quiet checks
+  int unsigned  frame_windows;
+  int           frame_margin;
+  string        frame_tightest;
 
   // Round robin between dies and done event waits
   int unsigned  die_pointer [16];
@@ -958,6 +968,10 @@ module rcs_tb;
         accept_count[queue] = (accept_count[queue] + 1) % 256;
         outstanding[queue]  = outstanding[queue] + 1;
         die_index = word[103:100] * 8 + word[99:97];
+        recent_dies.push_back(die_index);
+        if (recent_dies.size() > 1 + intake_held) begin
+          void'(recent_dies.pop_front());
+        end
 
         // A read enters the window at once while the die has never used its
         // overflow list since it was last empty, so no refill can be ahead
@@ -1214,10 +1228,13 @@ module rcs_tb;
     end
     burst_desc.delete();
     burst_deep.delete();
+    burst_sure.delete();
   endfunction
 
   function automatic void step_burst();
-    bit deep;
+    bit          deep;
+    bit          sure;
+    int unsigned total;
     for (int c = 0; c < 16; c++) begin
       if (chan_desc_valid[c]) begin
         last_desc_cycle[c] = cycle;
@@ -1225,14 +1242,29 @@ module rcs_tb;
       end
     end
     if (burst_log_on) begin
-      deep = 0;
+      deep  = 0;
+      sure  = 0;
+      total = 0;
       for (int d = 0; d < 8; d++) begin
+        int unsigned waiting;
         if (die_pending[burst_channel * 8 + d].size() >= WINDOW_DEPTH) begin
           deep = 1;
         end
+        waiting = 0;
+        foreach (recent_dies[i]) begin
+          waiting = waiting + (recent_dies[i] == burst_channel * 8 + d);
+        end
+        if (die_pending[burst_channel * 8 + d].size() >= WINDOW_DEPTH + waiting + 1) begin
+          sure = 1;
+        end
+        total = total + die_pending[burst_channel * 8 + d].size();
+      end
+      if (total >= 8 * (WINDOW_DEPTH - 1) + 1 + (1 + intake_held) + 1) begin
+        sure = 1;
       end
       burst_desc.push_back(chan_desc_valid[burst_channel]);
       burst_deep.push_back(deep);
+      burst_sure.push_back(sure);
     end
   endfunction
 
@@ -1358,6 +1390,139 @@ module rcs_tb;
                      label, windows[2], channel));
     end
   endtask
+
+  // Upper bound of the frame rule. While a channel issues (a credit in the
+  // last 16 cycles) and one of its dies holds WINDOW_DEPTH reads, intake
+  // admits at most two of its reads in a frame, and at most 1 + intake_held
+  // accepted reads wait for admission. A descriptor reaches the pins 3
+  // cycles after its issue read returns the credit, so a cycle counts as
+  // issuing with a descriptor 3 to 12 cycles before it, which leaves 3
+  // cycles for a credit that waits or crosses to the intake. A cycle counts
+  // as deep when one die holds WINDOW_DEPTH reads besides those that may
+  // wait at intake and one more, or when the channel's reads, less those
+  // that may wait and one more, cannot all fit below WINDOW_DEPTH in its
+  // eight dies. Windows of FRAME_SPAN cycles or more whose cycles, with two
+  // more on either side, all count as both are held to the bound.
+  localparam int unsigned FRAME_SPAN = 32;
+
+  // Most writes that the frame rule lets into count consecutive cycles,
+  // over the four places of the first cycle in its frame. A frame takes two
+  // writes, and one only when it is cut to its first two cycles, since a
+  // write in the turn leaves the next cycle free.
+  function automatic int unsigned frame_writes(int unsigned count);
+    int unsigned most;
+    most = 0;
+    for (int place = 0; place < 4; place++) begin
+      int unsigned total;
+      int unsigned first;
+      int unsigned left;
+      int unsigned covered;
+      total = 0;
+      first = place;
+      left  = count;
+      while (left > 0) begin
+        covered = left < 4 - first ? left : 4 - first;
+        if (first == 0 && covered == 2) begin
+          total = total + 1;
+        end else begin
+          total = total + (covered < 2 ? covered : 2);
+        end
+        left  = left - covered;
+        first = 0;
+      end
+      if (total > most) begin
+        most = total;
+      end
+    end
+    return most;
+  endfunction
+
+  function automatic void check_frame_limit(string label, int unsigned channel, bit quiet = 0);
+    int          start;
+    int          size;
+    bit          ruled [$];
+    int unsigned taken_sum [$];
+    int unsigned index;
+    int unsigned windows;
+    int unsigned over;
+    int          margin;
+    int          tight_first;
+    int          tight_last;
+    int unsigned tight_taken;
+    int unsigned tight_bound;
+
+    start = int'(burst_log_start);
+    size  = burst_desc.size();
+
+    // Issuing and deep cycles, and accepts summed over the log
+    index = 0;
+    taken_sum.push_back(0);
+    for (int t = 0; t < size; t++) begin
+      bit          issuing;
+      int unsigned taken;
+      issuing = 0;
+      for (int u = t < 12 ? 0 : t - 12; u <= t - 3; u++) begin
+        issuing = issuing | burst_desc[u];
+      end
+      ruled.push_back(issuing && burst_sure[t]);
+      taken = 0;
+      while (index < accept_log.size() && int'(accept_log[index]) <= start + t) begin
+        if (int'(accept_log[index]) == start + t) begin
+          taken = taken + 1;
+        end
+        index = index + 1;
+      end
+      taken_sum.push_back(taken_sum[t] + taken);
+    end
+
+    // Every window held to the bound
+    windows = 0;
+    over    = 0;
+    margin  = -1000;
+    for (int first = 2; first + 2 < size; first++) begin
+      bit clear;
+      clear = ruled[first - 2] && ruled[first - 1] && ruled[first] && ruled[first + 1];
+      for (int last = first; clear && last + 2 < size; last++) begin
+        clear = clear && ruled[last + 2];
+        if (clear && last - first + 1 >= int'(FRAME_SPAN)) begin
+          int unsigned taken;
+          int unsigned bound;
+          taken   = taken_sum[last + 1] - taken_sum[first];
+          bound   = frame_writes(last - first + 1) + 1 + intake_held;
+          windows = windows + 1;
+          if (taken > bound) begin
+            over = over + 1;
+          end
+          if (int'(taken) - int'(bound) > margin) begin
+            margin      = int'(taken) - int'(bound);
+            tight_first = start + first;
+            tight_last  = start + last;
+            tight_taken = taken;
+            tight_bound = bound;
+          end
+        end
+      end
+    end
+    if (windows == 0) begin
+      fail($sformatf("%s: no window of %0d cycles in which channel %0d surely issued from deep dies, so the frame limit went unchecked",
+                     label, FRAME_SPAN, channel));
+      return;
+    end
+    if (!quiet) begin
+      $display("%s: %0d windows of %0d cycles or more held to two reads a frame, the tightest %0d reads in cycles %0d to %0d against a bound of %0d",
+               label, windows, FRAME_SPAN, tight_taken, tight_first, tight_last, tight_bound);
+    end
+    frame_windows = frame_windows + windows;
+    if (margin > frame_margin) begin
+      frame_margin   = margin;
+      frame_tightest = $sformatf("%0d reads in cycles %0d to %0d against a bound of %0d (%s)", tight_taken,
+                                 tight_first, tight_last, tight_bound, label);
+    end
+    if (over > 0) begin
+      fail($sformatf("%s: channel %0d took %0d reads in cycles %0d to %0d while it issued and a die held %0d reads or more, two a frame allow %0d (%0d windows over)",
+                     label, channel, tight_taken, tight_first, tight_last, WINDOW_DEPTH, tight_bound, over));
+    end
+  endfunction
 
   always @(negedge core_clk) begin
     bit response_now;
@@ -2273,6 +2438,342 @@ module rcs_tb;
       turn_stream_phase[target % 4] = phase;
       turn_stream_known[target % 4] = 1;
     end
+  endtask
+
+  // Partition with no read left and no lane request waiting
+  task automatic wait_partition_quiet(int unsigned partition);
+    int unsigned start;
+    bit          quiet;
+    start = cycle;
+    quiet = 0;
+    while (!quiet) begin
+      quiet = 1;
+      for (int c = partition * 4; c < partition * 4 + 4; c++) begin
+        if (channel_work[c] != 0 || lane_wait[c]) begin
+          quiet = 0;
+        end
+        for (int d = 0; d < 8; d++) begin
+          if (die_pending[c * 8 + d].size() > 0 || die_in_flight[c * 8 + d] > 0) begin
+            quiet = 0;
+          end
+        end
+      end
+      if (!quiet) begin
+        tick();
+        if (cycle - start > 4000) begin
+          fail($sformatf("partition %0d still holds reads after 4000 cycles", partition));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  // Turn of channel position 0 from a read on an idle channel, which is
+  // selected in the turn and on the pins 3 cycles later
+  task automatic find_turn_zero(logic [15:0] key_tag);
+    int unsigned entry;
+    int unsigned start;
+    wait_quiet();
+    chan_force_low[0] = 1;
+    entry = entry_of(0, accept_count[0]);
+    send_read(0, key_tag, 0, 0);
+    wait_host_empty();
+    wait_cycles(20);
+    chan_force_low[0] = 0;
+    start = cycle;
+    while (!r_issued[entry]) begin
+      tick();
+      if (cycle - start > 40) begin
+        fail("channel 0: no descriptor 40 cycles after chan_ready rose");
+        finish_run();
+      end
+    end
+    turn_zero = (r_issue[entry] + 1) % 4;
+    wait_quiet();
+  endtask
+
+  // Dies of a channel with no read left
+  task automatic wait_channel_empty(int unsigned channel);
+    int unsigned start;
+    bit          empty;
+    start = cycle;
+    empty = 0;
+    while (!empty) begin
+      empty = 1;
+      for (int d = 0; d < 8; d++) begin
+        if (die_pending[channel * 8 + d].size() > 0) begin
+          empty = 0;
+        end
+      end
+      if (!empty) begin
+        tick();
+        if (cycle - start > 1000) begin
+          fail($sformatf("channel %0d still holds reads after 1000 cycles", channel));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  // Frame rule on every channel. A short stream into the idle channel
+  // leaves every die below WINDOW_DEPTH, so intake keeps three reads in
+  // four cycles while the channel issues. Then the dies hold five reads,
+  // above WINDOW_DEPTH and well below the region, when chan_ready rises with
+  // a stream of 48 reads behind it. At two reads a frame against one issue
+  // the dies end near eight. Last, each die in turn is the deep one.
+  task automatic run_frame_limit();
+    int unsigned channel;
+    int unsigned die;
+    int unsigned rise;
+    int unsigned first;
+    int unsigned last;
+    int unsigned steady;
+    int unsigned expected;
+    string       label;
+    max_cycles = 30000;
+    set_tags(2);
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+
+    // Slot map warmed, so no read of a stream costs a miss bubble
+    send_read(0, gen_tags[0], 0, 0);
+    send_read(1, gen_tags[1], 1, 0);
+    wait_quiet();
+
+    // Channels of the four partitions in turn, so that the channel still
+    // draining shares no lane with the next one
+    for (int k = 0; k < 16; k++) begin
+      channel = (k % 4) * 4 + k / 4;
+      label   = $sformatf("frame limit, channel %0d", channel);
+      wait_partition_quiet(channel / 4);
+
+      // Three reads a die while the channel issues
+      watch_burst(channel);
+      accept_log.delete();
+      log_accepts = 1;
+      for (int n = 0; n < 24; n++) begin
+        send_read((n + k) % 15, gen_tags[n % 2], channel, n % 8);
+      end
+      wait_host_empty();
+      log_accepts = 0;
+      check_burst($sformatf("frame limit, shallow dies, channel %0d", channel), channel, 24, 1);
+      wait_channel_empty(channel);
+
+      // Five reads on each die behind chan_ready low
+      chan_force_low[channel] = 1;
+      for (int n = 0; n < 5; n++) begin
+        for (int d = 0; d < 8; d++) begin
+          send_read((n * 8 + d + k) % 15, gen_tags[d % 2], channel, d);
+        end
+      end
+      wait_host_empty();
+      wait_cycles(20);
+
+      // Stream behind the chan_ready rise
+      watch_gaps(channel, 1);
+      watch_burst(channel);
+      accept_log.delete();
+      log_accepts = 1;
+      chan_force_low[channel] = 0;
+      rise = cycle;
+      for (int n = 0; n < 48; n++) begin
+        send_read((n + k + 7) % 15, gen_tags[n % 2], channel, n % 8);
+      end
+      wait_host_empty();
+      log_accepts = 0;
+      check_burst(label, channel, 48);
+      check_frame_limit(label, channel);
+
+      // A turn taken every 4 cycles while the stream runs
+      if (accept_log.size() == 48) begin
+        first    = accept_log[0];
+        last     = accept_log[47];
+        steady   = count_descriptors(channel, first + 16, last);
+        expected = (last - first - 15) / 4;
+        if (steady + 1 < expected) begin
+          fail($sformatf("%s: %0d descriptors in the %0d cycles from cycle %0d while the stream ran, a turn every 4 cycles gives %0d (longest gap %0d cycles)",
+                         label, steady, last - first - 15, first + 16, expected,
+                         longest_gap(channel, first + 16, last)));
+        end
+      end
+      if (gap_low_at[channel] > rise) begin
+        fail($sformatf("%s: chan_ready fell in cycle %0d", label, gap_low_at[channel]));
+      end
+      watch_gaps(channel, 0);
+    end
+
+    // One deep die with six reads, the others empty, and a stream to all
+    // eight. For most of the stream the channel counts as deep through this
+    // die alone.
+    frame_windows = 0;
+    frame_margin  = -1000;
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        channel = (k % 4) * 4 + k / 4;
+        die     = (round + k) % 8;
+        label   = $sformatf("frame limit, channel %0d, die %0d alone deep", channel, die);
+        wait_channel_empty(channel);
+        chan_force_low[channel] = 1;
+        for (int n = 0; n < 6; n++) begin
+          send_read((n + k) % 15, gen_tags[n % 2], channel, die);
+        end
+        wait_host_empty();
+        wait_cycles(12);
+        watch_burst(channel);
+        accept_log.delete();
+        log_accepts = 1;
+        chan_force_low[channel] = 0;
+        for (int n = 0; n < 40; n++) begin
+          send_read((n + k + 5) % 15, gen_tags[n % 2], channel, (die + 1 + n) % 8);
+        end
+        wait_host_empty();
+        log_accepts = 0;
+        wait_cycles(4);
+        burst_log_on = 0;
+        check_frame_limit(label, channel, 1);
+      end
+    end
+    $display("frame limit, each die alone deep: %0d windows of %0d cycles or more held to two reads a frame, the tightest %s",
+             frame_windows, FRAME_SPAN, frame_tightest);
+    wait_quiet();
+  endtask
+
+  // A full die's overflow list takes its last entry. The die's choice
+  // matches a lane and no other die's does, so the die issues first when
+  // chan_ready rises, while reads for its other dies arrive at three in
+  // four cycles. Those bank writes and the other dies' issue reads hold the
+  // die's refill back until its next read has joined the overflow list,
+  // so the refill launches with the list at REGION_ENTRIES + 1 -
+  // WINDOW_DEPTH entries. The next read lands only a few cycles ahead of
+  // the refill, so the stream starts and chan_ready rises at fixed cycles
+  // of the channel's frame, given as offsets from its turn.
+  localparam int unsigned OVERFLOW_FILLERS    = 24;
+  localparam int unsigned FILLERS_BEFORE_RISE = 6;
+  localparam int unsigned NEXT_READ_AFTER     = 11;
+  localparam int unsigned STREAM_TURN_OFFSET  = 0;
+  localparam int unsigned RISE_TURN_OFFSET    = 1;
+
+  function automatic bit lane_holds(int unsigned first_lane, logic [15:0] key_tag);
+    for (int l = 0; l < 2; l++) begin
+      if (lane_tag_valid[first_lane + l] && lane_tag_model[first_lane + l] == key_tag) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic overflow_trial(int unsigned channel, int unsigned die, logic [15:0] pool [4]);
+    int unsigned partition;
+    int unsigned first_lane;
+    int unsigned sibling;
+    int unsigned base;
+    int unsigned start;
+    int unsigned last_issue [8];
+    logic [15:0] die_tag;
+    logic [15:0] filler_tag;
+    bit          found;
+
+    partition  = channel / 4;
+    first_lane = partition * 2;
+    sibling    = partition * 4 + (channel + 1) % 4;
+    wait_partition_quiet(partition);
+
+    // Key tags, one that a lane may hold for the die and one that no lane holds
+    die_tag = pool[0];
+    foreach (pool[i]) begin
+      if (lane_holds(first_lane, pool[i])) begin
+        die_tag = pool[i];
+      end
+    end
+    filler_tag = die_tag;
+    foreach (pool[i]) begin
+      if (pool[i] != die_tag && !lane_holds(first_lane, pool[i])) begin
+        filler_tag = pool[i];
+      end
+    end
+
+    // Region of the die filled, then a read on a sibling channel loads its
+    // key tag into a lane of the partition
+    chan_force_low[channel] = 1;
+    for (int k = 0; k < 16; k++) begin
+      send_read(k % 15, die_tag, channel, die);
+    end
+    send_read(5, die_tag, sibling, 0);
+    wait_host_empty();
+    wait_cycles(24);
+    if (!lane_holds(first_lane, die_tag) || lane_holds(first_lane, filler_tag)) begin
+      fail($sformatf("overflow full, channel %0d die %0d: lanes of partition %0d do not hold key 0x%04h alone",
+                     channel, die, partition, die_tag));
+    end
+
+    // Reads for the other dies, chan_ready rising once six are in, and the
+    // die's next read behind the eleventh
+    wait_phase((turn_zero + channel + STREAM_TURN_OFFSET) % 4);
+    base = accepted;
+    for (int k = 0; k < OVERFLOW_FILLERS; k++) begin
+      if (k == NEXT_READ_AFTER) begin
+        send_read(14, die_tag, channel, die);
+      end
+      send_read((k + 3) % 14, filler_tag, channel, (die + 1 + k % 7) % 8);
+    end
+    start = cycle;
+    while (accepted - base < FILLERS_BEFORE_RISE) begin
+      tick();
+      if (cycle - start > 40) begin
+        fail($sformatf("overflow full, channel %0d die %0d: reads not accepted", channel, die));
+        finish_run();
+      end
+    end
+    wait_phase((turn_zero + channel + RISE_TURN_OFFSET) % 4);
+    for (int d = 0; d < 8; d++) begin
+      last_issue[d] = die_last_issue[channel * 8 + d];
+    end
+    chan_force_low[channel] = 0;
+
+    // The only matching die goes first
+    start = cycle;
+    found = 0;
+    while (!found) begin
+      tick();
+      for (int d = 0; d < 8; d++) begin
+        if (!found && die_last_issue[channel * 8 + d] != last_issue[d]) begin
+          found = 1;
+          if (d != die) begin
+            fail($sformatf("overflow full, channel %0d: die %0d issued first, die %0d holds the only reads that match a lane",
+                           channel, d, die));
+          end
+        end
+      end
+      if (!found && cycle - start > 40) begin
+        fail($sformatf("overflow full, channel %0d die %0d: no descriptor 40 cycles after chan_ready rose", channel, die));
+        found = 1;
+      end
+    end
+  endtask
+
+  // Every die of every channel, trials on the four partitions in turn
+  task automatic run_overflow_full();
+    logic [15:0] pool [4];
+    max_cycles = 30000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    pool = '{16'h3A51, 16'h5C0E, 16'h7E29, 16'h1B64};
+    cfg_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
+
+    // Slot map warmed, so no read of a trial costs a miss bubble
+    foreach (pool[i]) begin
+      send_read(i, pool[i], 4 * i, 0);
+    end
+    find_turn_zero(pool[0]);
+
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        overflow_trial((k % 4) * 4 + k / 4, (round + k) % 8, pool);
+      end
+    end
+    wait_quiet();
+    $display("overflow full: 128 dies filled, each issuing first while reads for its channel's other dies arrived, turn of channel position 0 in cycles 4n+%0d",
+             turn_zero);
   endtask
 
   // Bank writes that meet a channel's turn, one channel and a whole partition
@@ -3501,20 +4002,22 @@ module rcs_tb;
       end
       run_start = cycle;
       case (test_list[n])
-        "workload":    run_workload();
-        "phases":      run_phases();
-        "window":      run_window();
-        "tags":        run_tags();
-        "drain":       run_drain();
-        "reset":       run_reset();
-        "stress":      run_stress();
-        "aging":       run_aging();
-        "config":      run_config();
-        "bist":        run_bist(0);
-        "bist_short":  run_bist(1);
-        "order":       run_order();
-        "bank_stream": run_bank_stream();
-        "turn_phase":  run_turn_phase();
+        "workload":      run_workload();
+        "phases":        run_phases();
+        "window":        run_window();
+        "tags":          run_tags();
+        "drain":         run_drain();
+        "reset":         run_reset();
+        "stress":        run_stress();
+        "aging":         run_aging();
+        "config":        run_config();
+        "bist":          run_bist(0);
+        "bist_short":    run_bist(1);
+        "order":         run_order();
+        "bank_stream":   run_bank_stream();
+        "turn_phase":    run_turn_phase();
+        "frame_limit":   run_frame_limit();
+        "overflow_full": run_overflow_full();
         default: begin
           fail($sformatf("unknown test %s", test_list[n]));
         end
