@@ -46,8 +46,9 @@ fix and the test or run that covers it.
        the overflow tail while the list is not empty or a refill is pending.
      - bench run test=window (run r13), 9 to 16 reads per die with more
        arrivals 0 to 15 cycles after each of the die's done events, around
-       its next issue and refill, and a full overflow list whose refill
-       waits behind bank writes while the next read arrives
+       its next issue and refill; test overflow_full (run r18), every die of
+       every channel filled and issuing first, its next read timed to join
+       the full overflow list before the refill launches
    * - R3
      - A burst of 128 descriptors to one channel overflowed a two-entry write
        buffer in the second 4-cycle frame.
@@ -61,7 +62,11 @@ fix and the test or run that covers it.
        in 237 cycles with every four-cycle window at its bound and
        descriptors every 4 cycles, a held burst of 48 reads at three in
        four, then issue latency trials on that channel; test bank_stream
-       and the bench-wide check that no issue read waits two cycles
+       and the bench-wide check that no issue read waits two cycles; test
+       frame_limit (run r18), on every channel a stream at three reads in
+       four cycles while its dies hold three reads or fewer, and streams
+       held to two reads a frame while it issues from dies that start with
+       five, then from each die in turn as the only deep one
    * - R4
      - Two tags hashing to one slot map entry (0x0102 and 0x0201) stalled
        intake for a whole NAND read time.

@@ -38,6 +38,8 @@ r16    both        top GDS,       +17.5     0       +4.4     0         0      56
                    release
 r17    both        GDS, top       +17.3     0       -11.7    0         0      57,052      7,927 (cells)
                    fails hold
+r18    rcs_top     ECO, sign-off, +8.0      0       +1.3     0         0      57,785      7,982 (cells)
+                   release
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -74,10 +76,14 @@ The records below give cause, fix and figures.
 * r17_issue_path.rst (issue path repairs, macro check derates, both levels
   rebuilt; the partition signed off, the top fails hold at the partition
   channel inputs)
+* r18_top_hold.rst (the top's ECO passes with the constraints read after
+  the extracted wires, bench tests for the two top survivors, sign-off and
+  release runs of both levels at commit 8053ce5; release 1.2)
 
 For r05 to r16 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
 the partitions out. The r15 and r16 rows give the top's figures; the partition is the layout
 of r05. The r17 row gives the top's figures (hold the worst of every mode
 and corner, in shift mode at FF); the partition of r17 has +76.6 ps setup
-and +8.3 ps hold.
+and +8.3 ps hold. The r18 row gives the top's figures in the same way, on the
+partition of r17.

@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/rcs_top/clock_figures.tcl (make handoff-doc) from the final
-.. database and extraction of run r15. Do not edit.
+.. database and extraction of run r18. Do not edit.
 
-.. list-table:: Clock figures of run r15, in ps from the clock port
+.. list-table:: Clock figures of run r18, in ps from the clock port
    :header-rows: 1
    :widths: 9 6 11 8 7 11 15 15 8
 
@@ -20,55 +20,55 @@
      - Partition clock pin transition, most
    * - ``core_clk``
      - SS
-     - 483.9 to 522.4
-     - 501.2
-     - 38.5
-     - 437.6 to 491.4
-     - 324.2, 323.6, 325.2, 337.8
-     - -1.4, -2.0, -0.4, +12.2
+     - 470.6 to 541.2
+     - 509.5
+     - 70.6
+     - 429.8 to 475.6
+     - 344.5, 340.4, 337.7, 350.9
+     - +10.2, +6.1, +3.4, +16.6
      - 17.1
    * - ``core_clk``
      - TT
-     - 370.9 to 408.5
-     - 386.5
-     - 37.6
-     - 335.7 to 380.6
-     - 255.4, 251.1, 252.6, 267.5
-     - +5.6, +1.3, +2.8, +17.7
-     - 12.4
+     - 359.4 to 425.4
+     - 394.2
+     - 66.0
+     - 331.6 to 368.6
+     - 271.2, 264.0, 261.9, 277.3
+     - +13.3, +6.1, +3.9, +19.4
+     - 12.5
    * - ``core_clk``
      - FF
-     - 308.3 to 346.4
-     - 323.1
-     - 38.1
-     - 278.7 to 318.5
-     - 216.4, 210.5, 211.9, 227.4
-     - +7.7, +1.8, +3.2, +18.6
-     - 10.1
+     - 297.4 to 362.1
+     - 330.7
+     - 64.7
+     - 276.3 to 307.8
+     - 229.1, 221.1, 219.2, 235.1
+     - +12.5, +4.5, +2.7, +18.5
+     - 10.2
    * - ``scan_clk``
      - SS
-     - 543.8 to 582.2
-     - 561.1
-     - 38.4
-     - 497.5 to 551.3
-     - 384.1, 383.5, 385.1, 397.7
-     - -1.4, -2.0, -0.4, +12.2
+     - 536.7 to 607.3
+     - 575.6
+     - 70.6
+     - 495.9 to 541.6
+     - 410.5, 406.4, 403.8, 417.0
+     - +10.2, +6.1, +3.4, +16.6
      - 17.1
    * - ``scan_clk``
      - TT
-     - 407.8 to 445.5
-     - 423.4
-     - 37.7
-     - 372.6 to 417.5
-     - 292.3, 288.0, 289.5, 304.4
-     - +5.6, +1.3, +2.8, +17.7
-     - 12.4
+     - 397.7 to 463.7
+     - 432.5
+     - 66.0
+     - 369.9 to 406.9
+     - 309.5, 302.3, 300.2, 315.6
+     - +13.3, +6.1, +3.9, +19.4
+     - 12.5
    * - ``scan_clk``
      - FF
-     - 331.9 to 370.0
-     - 346.7
-     - 38.1
-     - 302.3 to 342.1
-     - 240.0, 234.1, 235.5, 251.0
-     - +7.7, +1.8, +3.2, +18.6
-     - 10.1
+     - 320.7 to 385.4
+     - 354.0
+     - 64.7
+     - 299.7 to 331.1
+     - 252.4, 244.4, 242.5, 258.4
+     - +12.5, +4.5, +2.7, +18.5
+     - 10.2

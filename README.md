@@ -9,25 +9,26 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-<img src="runs/rcs_top_routed.png" alt="Routed top level, run r17" width="480">
+<img src="runs/rcs_top_routed.png" alt="Routed top level, run r18" width="480">
 
-The routed top of run r17: the four partitions in a row along the south,
+The routed top of run r18: the four partitions in a row along the south,
 the north strip with the slot map and reorder SRAMs, and the BIST
 controller at its west end.
 
 ## Targets and measured results
 
-The figures below come from run r17 (runs/r17_issue_path.rst): a clone of
-the repository with an empty build folder built both levels from RTL at
-commit ccd5307 with `make quad-final quad-views top-final` and reran the
-top's ECO passes at commit 104d5f1; later commits change only the bench,
-documents and records. The partition is signed off; the top is not (below).
+The figures below come from runs r17 and r18 (runs/r17_issue_path.rst,
+runs/r18_top_hold.rst). In r17 a clone of the repository with an empty
+build folder built both levels from RTL at commit ccd5307 with `make
+quad-final quad-views top-final`. In r18 the same build reran the top's
+ECO passes and final stages at commit 8ec2e30, and both levels were signed
+off at commit 8053ce5. Later commits change only documents and records.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +76.6 ps setup, +8.3 ps hold; top +17.3 ps setup at SS, -8.9 ps hold at FF (403 partition channel inputs, func and bist; the partitions by their views): not met; flat +17.3 ps setup at SS, -8.6 ps hold at FF (func, bist; -11.3 ps in shift): FAIL | r17 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +76.6 ps setup at SS, +8.3 ps hold at FF (r17); top +8.0 ps setup at SS, +4.0 ps hold at FF in func and bist, +1.3 ps in shift (the partitions by their views); flat +8.0 ps setup at SS, +4.0 and +1.3 ps hold at FF | r17, r18 |
 | Reads returned per 1,000 cycles | at least 950 | 986 | r17, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
-| Intake | one descriptor per cycle | one per cycle into different channels; a burst into one channel three in four cycles, two in four while that channel issues from dies with four or more reads outstanding (specification section 4.4): not met for one channel | r17, bench tests window and bank_stream |
+| Intake | one descriptor per cycle | one per cycle into different channels; a burst into one channel three in four cycles, two in four while that channel issues from dies with four or more reads outstanding (specification section 4.4): not met for one channel | r18, bench tests window, bank_stream and frame_limit |
 | Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read and its lane request is not waiting, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5) | r17, bench tests turn_phase and bank_stream |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r17, bench test=phases |
 | March on all 25 macros | within 6,000 cycles | 5,139 | r17, bench test=bist |
@@ -37,10 +38,10 @@ documents and records. The partition is signed off; the top is not (below).
 | Scan chain length | at most 400 flops | 349 (partition), 363 (top) | r17 |
 | SLVT share | at most 35% of cells | 22.4% (partition), 21.3% (whole die) | r17 |
 | Partition IR drop | at most 1.0% | 0.744% | r17 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.14% (VSS) | r17 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.14% (VSS) | r18 |
 | Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,428 and 52,182 synthesized, 213,894 in all: not met | r17 |
 | Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,581 and 47,953 without buffers and ties | r17 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (new survivors listed in record r17, section 6) | r17 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r17, r18 |
 
 The design does not meet the requirements' cell estimate. The partition stays
 above its estimate even at the smallest legal window depth (W = 4), the
@@ -54,57 +55,48 @@ by unit.
 Nor does it take one descriptor per cycle into a single channel. Each
 channel's pending bank has one port, which must also serve the channel's
 issue read in every turn and the refill read that each issue from a deep die
-causes, so intake spaces the writes of one channel. Before run r17 intake
-took every write at once, and the channel's issue reads waited until the
-writes stopped.
+causes, so intake spaces the writes of one channel.
 
 ## Status
 
-Both levels are routed to GDS at 1,111 ps with all 25 macros on the
-repaired issue path of run r17. The partition `rcs_quad` is signed off:
-`SIGNOFF PASS` with 28 checks in the run that recorded its figures and 29
-in `signoff run --release`, +76.6 ps setup at SS and +8.3 ps hold at FF,
-with the banks' setup and hold checks derated to 55 ps as specification
-section 6 states.
+Both levels are routed to GDS at 1,111 ps with all 25 macros and signed
+off at commit 8053ce5. The partition `rcs_quad` is the layout of run r17:
+`SIGNOFF PASS` with 28 checks in the run that recorded its figures, +76.6
+ps setup at SS and +8.3 ps hold at FF, with the banks' setup and hold
+checks derated to 55 ps as specification section 6 states. The top
+`rcs_top` is the layout of run r18, whose ECO passes read the constraints
+after the extracted wires: `SIGNOFF PASS` with 29 checks, +8.0 ps setup at
+SS, +4.0 ps hold at FF in func and bist and +1.3 ps in shift, slew at most
+286.8 ps, IR drop 1.21% and 1.14%, and DRC clean.
 
-The top `rcs_top` is not signed off in r17. Its sign-off run fails two
-checks. Hold at FF misses by up to 8.9 ps at 403 partition channel inputs
-(`chan_done_data` into `u_quad0` and the others) in the func and bist
-modes, and by 11.7 ps in shift mode. One buffer input (`place8838/A`) sees
-326.5 ps of slew against 320 ps. Setup holds at +17.3 ps. The flow's hold
-repairs saw these paths as met (+4.0 ps after the ECO's hold pass) because
-its sessions read the SDC before the wires' parasitics: the port budgets
-count from the mean clock arrival at the registers, taken when the SDC is
-read, which came out 13 ps later at FF than on the extracted wires (record
-r17, section 5.3). Reading the SDC after the parasitics in the ECO passes
-and running them again is the repair; it is not made yet. Until a top
-build passes, the signed-off top is that of release 1.1.
-
-On r17 the floorplan check, the scan shift, four-state and macro reset
-simulations and the boundary clock check pass on both levels. Flat timing
-fails with the same hold miss (-8.6 ps at FF in func and bist, -11.3 ps in
-shift). `check_results.py` and `make handoff` were not run on r17.
+Every own check passes on r18: the floorplan check, `check_results.py`,
+the scan shift, four-state and macro reset simulations, flat timing, the
+boundary clock check and `make handoff` with its GDS assembly and M7 band
+checks.
 
 ## Releases
 
-Release 1.1 (commit b7daa47, run r16, runs/r16_release_1_1.rst) is the last
-release, and release 1.0 (commit 34fa0d9, run r15) the one before it. Their
-layouts carry the issue path faults that run r17 repairs and hold macro
-inputs to 50 ps of setup and hold. Run r17 is not a release: the partition
-passed `signoff run --release` (`SIGNOFF PASS rcs_quad: 29 passed`), and
-the top failed its sign-off run (Status).
+Release 1.2 (commit 8053ce5, runs r17 and r18, runs/r18_top_hold.rst) is
+the current release. `signoff run --release` passed at both levels on that
+commit (`SIGNOFF PASS rcs_quad: 29 passed`, `SIGNOFF PASS rcs_top: 30
+passed`). Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit 34fa0d9,
+run r15) carry the issue path faults that run r17 repairs and hold macro
+inputs to 50 ps of setup and hold.
 
 Open items:
 
-* The top of run r17 misses hold at FF by up to 8.9 ps at 403 partition
-  channel inputs and has one pin at 326.5 ps of slew (Status); it is not
-  signed off.
 * A burst into one channel is taken at three or two reads in four cycles
   (above), a miss against the requirements' intake rate.
+* Hold at FF in shift mode is met by 1.3 ps, and u_quad3's clock skew at
+  FF is +14.7 ps against a bound of 15 ps.
+* The top's clock tree and global route stages read the SDC before their
+  wire estimates, so their hold repair at the partition inputs rests on a
+  reference register chosen without wires; the ECO's hold pass repairs
+  those paths on the routed design (record r18, section 5).
 * The ECO router's DRT-1231 stop of runs r10 and r11 is not traced to a
   cause in those layouts, whose databases were not kept. The router's
   source and the pin's shapes give its likeliest form (record r16, section
-  7). It has not recurred in r12 to r17, and the handling that moves an
+  7). It has not recurred in r12 to r18, and the handling that moves an
   unchanged cell stays as a guard (`eco-drt-1231` in signoff/pending, a
   row of the project's own that names no check).
 * Under traffic, a four-state simulation of the top's netlist shows control
@@ -113,13 +105,11 @@ Open items:
   (record r16, section 4; integration notes section 12.3). The functional
   value is 0 and sign-off's two-state gate simulations pass, but no own
   check runs four-state with traffic outside reset.
-* Two mutants survive, argued in record r13: one equivalent at the ports,
-  one that needs `mbist_mode` to change outside reset. Two more survive at
-  the top in r17 and have no test yet: the deep-die threshold of one
-  channel, and one die's refill launch in its overflow shift (record r17,
-  section 6).
+* Two mutants survive, argued in record r13: one equivalent at the ports
+  (partition), one that needs `mbist_mode` to change outside reset (top).
 * The requirements' cell estimate is not met (above).
-* The bench's weaknesses found in r17 (record r17, section 6).
+* The bench's weaknesses found in r17 and r18 (record r17, section 6, and
+  record r18, section 5).
 
 ## RTL freeze
 
@@ -179,13 +169,13 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r17) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS in run r16; not run on r17, whose top sign-off failed |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r17) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r17) |
-| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (run r17) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | FAIL (run r17): +17.3 ps setup at SS; hold at FF -8.6 ps in func and bist, -11.3 ps in shift. PASS in r16 |
-| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r17): skew +6.3, -0.1, +2.9 and +14.7 ps at FF, -1.0, -3.4, -0.3 and +9.8 ps at SS. Failed run r13 (+37.6 ps) |
-| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r16); not run on r17. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
-| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r16): 4,818 M7 shapes, none in a band; not run on r17 |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r17 and r18) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r18): latency 4 to 7 cycles, march 5,139 cycles, 1.956% per rail |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition r17, top r18) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition r17, top r18) |
+| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (partition r17, top r18) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r18): +8.0 ps setup at SS; hold at FF +4.0 ps in func and bist, +1.3 ps in shift. Failed run r17 (-8.6 ps hold) |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r18): skew +6.1, -0.1, +2.8 and +14.7 ps at FF, -1.2, -3.5, -0.4 and +9.7 ps at SS. Failed run r13 (+37.6 ps) |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r18): 12,144,659 shapes in both. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r18): 4,977 M7 shapes, none in a band |
 | `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r17 statistics) |
