@@ -122,8 +122,8 @@ fix and the test or run that covers it.
      - first synthesis (runs r01 and r02), 6,969 flops at W = 4, so 20
        chains. It still missed the estimate with 40,350 cells, and the
        outline grew to 104 x 137 um. ``scripts/check_floorplan.py``
-       chain count and length (runs r13 and r14), PASS on both final databases with
-       chains of at most 349 flops in the partition and 359 at the top
+       chain count and length (runs r17 and r18), PASS on both final databases with
+       chains of at most 349 flops in the partition and 363 at the top
    * - R10
      - A macro input needs 63 ps of hold at the fast corner, more than a
        wrapper flop and the BIST multiplexer give, on every macro input pin.
@@ -133,10 +133,9 @@ fix and the test or run that covers it.
      - the macros' check arcs carry the 10% derate since run r17, so a
        macro input is held to 55 ps. Partition sign-off (run r17), hold
        +8.3 ps at FF, with the banks clocked two tree stages early and no
-       hold buffer on a bank input. Top sign-off (run r17) meets hold at
-       every SRAM input and misses it by up to 8.9 ps at FF at the
-       partitions' channel inputs (record r17, section 5.3); the last top
-       to pass is r14's (+4.4 ps at FF against the underived 50 ps)
+       hold buffer on a bank input. Top sign-off (run r18), hold +4.0 ps
+       at FF in func mode and +1.3 ps in shift mode, met at every SRAM and
+       partition input
    * - S1
      - The channel descriptor named no die, so a channel could not tell which
        die a read was meant for.

@@ -92,7 +92,7 @@ Open items:
 * The top's clock tree and global route stages read the SDC before their
   wire estimates, so their hold repair at the partition inputs rests on a
   reference register chosen without wires; the ECO's hold pass repairs
-  those paths on the routed design (record r18, section 5).
+  those paths on the routed design (record r18, section 7).
 * The ECO router's DRT-1231 stop of runs r10 and r11 is not traced to a
   cause in those layouts, whose databases were not kept. The router's
   source and the pin's shapes give its likeliest form (record r16, section
@@ -109,7 +109,7 @@ Open items:
   (partition), one that needs `mbist_mode` to change outside reset (top).
 * The requirements' cell estimate is not met (above).
 * The bench's weaknesses found in r17 and r18 (record r17, section 6, and
-  record r18, section 5).
+  record r18, section 7).
 
 ## RTL freeze
 
