@@ -63,8 +63,9 @@ A read passes through the design in these steps.
 
 Intake stalls without loss when the read's die has no credit, its host queue
 holds 128 reads, or all 64 slots are pinned. A read to the same channel as
-one of the three reads before it may also wait, to keep bank cycles free for
-the channel's issue and refill reads (section 4.4). The word layouts are
+one of the three reads before it may also wait while that channel's
+``chan_ready`` is high, to keep bank cycles free for the channel's issue and
+refill reads (section 4.4). The word layouts are
 given in the Smolikas-RCS interface specification, section 6.
 
 3 Units
@@ -139,8 +140,9 @@ and no refill is in flight, and otherwise it joins the overflow tail.
 
 The selector serves the four channels of a partition in rotation, so each
 channel has a turn every 4 cycles. A channel is passed over while its sampled
-``chan_ready`` is low or its lane request is still waiting. A lane request
-sent in the turn itself does not pass the channel over. A die is eligible when
+``chan_ready`` is low or its lane request is still waiting, and in a turn
+that intake has marked full (section 4.4). A lane request sent in the turn
+itself does not pass the channel over. A die is eligible when
 it is idle and holds a read whose bank write has been launched.
 
 The choices are made in the order given below.
@@ -183,11 +185,12 @@ Priority    Request                 Note
 ==========  ======================  ==========================================
 
 The write is never delayed, so the partition needs no write buffer. Intake
-spaces the writes instead. It keeps the partitions' turn phase, since its
-phase counter leaves reset in the same cycle as theirs and a read admitted at
-intake is written into its bank six cycles later. A channel's frame is the
-four cycles that begin with its turn, and a read waits at admission when its
-write would break either rule below.
+spaces the writes instead, for each channel whose ``chan_ready`` is high. It
+keeps the partitions' turn phase, since its phase counter leaves reset in the
+same cycle as theirs and a read admitted at intake is written into its bank
+six cycles later. A channel's frame is the four cycles that begin with its
+turn, and a read into a channel whose ``chan_ready`` is high waits at
+admission when its write would break either rule below.
 
 * A write in the channel's turn leaves the next cycle free, so an issue read
   that waits behind it launches in that cycle.
@@ -197,11 +200,30 @@ write would break either rule below.
   the issue read and the refill read that the issue causes, since a die whose
   overflow list is in use issues only from a complete window.
 
-Intake therefore takes one read per cycle into different channels. A burst
-into one channel is taken at three reads in every four cycles, and at two
-while the channel issues from dies that may need refills. A single port has no
-more room for the channel's reads. An entry becomes eligible in the cycle its
-write is launched, so a read never overtakes its own write.
+Intake sees each channel's ``chan_ready`` as its partition's selector
+sampled it (``disp_chan_ready``), one cycle later. A channel whose
+``chan_ready`` is low can't issue, so intake keeps none of its cycles.
+
+Writes admitted while a channel's ``chan_ready`` was low follow neither rule.
+When ``chan_ready`` rises, such writes can still fill both bank cycles of one
+of the channel's next two turns. Intake knows each of these turns from the
+reads it admitted and raises ``disp_turn_full`` in the cycle before it, and
+the selector passes over that turn. An issue read therefore never waits
+behind two writes.
+
+Intake takes one read per cycle into different channels, and into one channel
+while its ``chan_ready`` is low. A burst into a channel whose ``chan_ready``
+is high is taken at three reads in every four cycles, and at two while the
+channel issues from dies that may need refills, also in turns in which the
+channel has nothing to issue. Intake admits a read six cycles before its write
+and the selector decides a turn one cycle before it, so only a write buffer
+could confine the cost to the turns that do issue. Such a buffer needs four
+entries per bank port, since a channel's issue and refill reads can take four
+of any eight cycles, and it would take the partition past its outline target
+(run record r19, section 2).
+
+An entry becomes eligible in the cycle its write is launched, so a read never
+overtakes its own write.
 
 Issue reads return their die's credit to the top in the cycle they launch,
 one credit per cycle per partition. A credit that waits goes before every
@@ -256,7 +278,9 @@ cycles. An issue read that meets a bank write adds one cycle, which the
 limit allows because it holds with no write pending. Its lane request is then
 sent in the channel's next turn, and that turn is still taken, so a channel
 with an eligible read is selected in every turn unless its lane request waits
-behind another channel's (section 4.5).
+behind another channel's (section 4.5) or the turn is full. A full turn can
+occur only in the two turns after ``chan_ready`` rises, while writes admitted
+before intake saw the rise are in flight, and it also has writes pending.
 
 The bound of two descriptors after ``chan_ready`` falls follows from the same
 pipeline. A low level at the pin in cycle t is sampled at edge t + 1 and

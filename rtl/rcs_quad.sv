@@ -17,6 +17,8 @@ module rcs_quad
   input  logic [1:0]                        disp_chan,
   input  logic [2:0]                        disp_die,
   input  logic [ENTRY_BITS-1:0]             disp_entry,
+  input  logic                              disp_turn_full,
+  output logic [CHANNELS-1:0]               disp_chan_ready,
   output logic                              credit_valid,
   output logic [1:0]                        credit_chan,
   output logic [2:0]                        credit_die,
@@ -64,6 +66,7 @@ module rcs_quad
   logic [7:0] bist_op_addr_q;
   logic       bist_op_data_q;
   logic       bist_op_alt_q;
+  logic       turn_full_q;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -75,11 +78,13 @@ module rcs_quad
       bist_mode_q     <= 1'b0;
       bist_clear_q    <= 1'b0;
       bist_op_valid_q <= 1'b0;
+      turn_full_q     <= 1'b0;
     end else begin
       age_limit_q     <= cfg_age_limit;
       bist_mode_q     <= bist_mode;
       bist_clear_q    <= bist_clear;
       bist_op_valid_q <= bist_op_valid;
+      turn_full_q     <= disp_turn_full;
     end
   end
 
@@ -200,6 +205,8 @@ module rcs_quad
     .clk             (clk),
     .reset_n         (reset_n),
     .chan_ready      (chan_ready),
+    .turn_full       (turn_full_q),
+    .ready_seen      (disp_chan_ready),
     .credit_pending  (credit_pending),
     .lane_grant      (lane_grant),
     .die_eligible    (die_eligible),

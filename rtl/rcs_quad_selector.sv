@@ -9,6 +9,8 @@ module rcs_quad_selector
   input  logic                                                reset_n,
 
   input  logic [CHANNELS-1:0]                                 chan_ready,
+  input  logic                                                turn_full,
+  output logic [CHANNELS-1:0]                                 ready_seen,
   input  logic [CHANNELS-1:0]                                 credit_pending,
   input  logic [CHANNELS-1:0]                                 lane_grant,
 
@@ -42,6 +44,8 @@ module rcs_quad_selector
       phase   <= phase + 1'b1;
     end
   end
+
+  assign ready_seen = ready_q;
 
   // ==========================================================================
   // Choice between dies, one cycle ahead of the turn
@@ -88,9 +92,11 @@ module rcs_quad_selector
 
     // Turn of this channel. The lane request of the channel's last read may
     // be sent in the turn itself, when a bank write delayed that read by one
-    // cycle, and the turn is then taken. The grant comes from a register.
+    // cycle, and the turn is then taken. The grant comes from a register. A
+    // turn whose two bank cycles both carry writes is passed over.
     assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_q[c]
-                    && (!channel_busy[c] || lane_grant[c]) && !credit_pending[c];
+                    && (!channel_busy[c] || lane_grant[c]) && !credit_pending[c]
+                    && !turn_full;
 
     assign select_die[c]      = choice_die[c];
     assign select_position[c] = choice_position[c];

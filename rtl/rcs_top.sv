@@ -76,6 +76,8 @@ module rcs_top
   logic        release_valid;
   logic [3:0]  release_queue;
   logic        slot_room;
+  logic [15:0] chan_ready_seen;
+  logic [3:0]  turn_full;
   logic        slot_port_busy;
   logic        read_valid;
   logic [3:0]  read_queue;
@@ -106,6 +108,8 @@ module rcs_top
     .credit_die      (credit_die),
     .release_valid   (release_valid),
     .release_queue   (release_queue),
+    .chan_ready_seen (chan_ready_seen),
+    .turn_full       (turn_full),
     .slot_room       (slot_room),
     .slot_port_busy  (slot_port_busy),
     .read_valid      (read_valid),
@@ -304,6 +308,8 @@ module rcs_top
     .disp_chan       (disp_chan),
     .disp_die        (disp_die),
     .disp_entry      (disp_entry),
+    .disp_turn_full  (turn_full[0]),
+    .disp_chan_ready (chan_ready_seen[4*0 +: 4]),
     .credit_valid    (credit_valid[0]),
     .credit_chan     (credit_chan[2*0 +: 2]),
     .credit_die      (credit_die[3*0 +: 3]),
@@ -343,6 +349,8 @@ module rcs_top
     .disp_chan       (disp_chan),
     .disp_die        (disp_die),
     .disp_entry      (disp_entry),
+    .disp_turn_full  (turn_full[1]),
+    .disp_chan_ready (chan_ready_seen[4*1 +: 4]),
     .credit_valid    (credit_valid[1]),
     .credit_chan     (credit_chan[2*1 +: 2]),
     .credit_die      (credit_die[3*1 +: 3]),
@@ -382,6 +390,8 @@ module rcs_top
     .disp_chan       (disp_chan),
     .disp_die        (disp_die),
     .disp_entry      (disp_entry),
+    .disp_turn_full  (turn_full[2]),
+    .disp_chan_ready (chan_ready_seen[4*2 +: 4]),
     .credit_valid    (credit_valid[2]),
     .credit_chan     (credit_chan[2*2 +: 2]),
     .credit_die      (credit_die[3*2 +: 3]),
@@ -421,6 +431,8 @@ module rcs_top
     .disp_chan       (disp_chan),
     .disp_die        (disp_die),
     .disp_entry      (disp_entry),
+    .disp_turn_full  (turn_full[3]),
+    .disp_chan_ready (chan_ready_seen[4*3 +: 4]),
     .credit_valid    (credit_valid[3]),
     .credit_chan     (credit_chan[2*3 +: 2]),
     .credit_die      (credit_die[3*3 +: 3]),

@@ -22,6 +22,8 @@ module rcs_top_intake
   input  logic         release_valid,
   input  logic [3:0]   release_queue,
 
+  input  logic [15:0]  chan_ready_seen,
+  output logic [3:0]   turn_full,
   input  logic         slot_room,
   input  logic         slot_port_busy,
   output logic         read_valid,
@@ -208,8 +210,8 @@ module rcs_top_intake
   // cycle where a read admitted now is written, and frame_offset is that
   // cycle's place in the channel's frame of four cycles from its turn.
   logic [1:0]      land_phase_q;
-  logic [3:1]      history_valid;
-  logic [3:1][3:0] history_channel;
+  logic [4:1]      history_valid;
+  logic [4:1][3:0] history_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,9 +219,20 @@ module rcs_top_intake
       history_valid <= '0;
     end else begin
       land_phase_q  <= land_phase_q + 2'd1;
-      history_valid <= {history_valid[2:1], read_valid};
+      history_valid <= {history_valid[3:1], read_valid};
     end
-    history_channel <= {history_channel[2:1], read_channel};
+    history_channel <= {history_channel[3:1], read_channel};
+  end
+
+  // Sampled chan_ready of each channel, one cycle after its partition
+  logic [15:0] ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= chan_ready_seen;
+    end
   end
 
   // Writes of the same channel earlier in the frame
@@ -260,16 +273,35 @@ module rcs_top_intake
       assign deep[d] = credit_q[c * 8 + d] <= 5'(DIE_CREDITS - WINDOW_DEPTH);
     end
 
-    assign refill_channel[c] = (issue_timer_q != 4'd0) & (|deep);
+    assign refill_channel[c] = ready_q[c] & (issue_timer_q != 4'd0) & (|deep);
   end
 
-  // After a write in the channel's turn the next cycle stays free for the
-  // delayed issue read. An issuing channel whose dies may need refills takes
-  // at most two writes a frame, which leaves a cycle for the refill.
+  // While the channel's chan_ready is high, a write in its turn leaves the
+  // next cycle free for the delayed issue read, and an issuing channel whose
+  // dies may need refills takes at most two writes a frame, which leaves a
+  // cycle for the refill. A channel that can't issue keeps no cycles.
   logic turn_clear;
 
-  assign turn_clear = ~(frame_offset == 2'd1 & frame_write[1])
+  assign turn_clear = ~(ready_q[read_channel] & frame_offset == 2'd1 & frame_write[1])
                     & ~(refill_channel[read_channel] & frame_full);
+
+  // Writes admitted while a channel's chan_ready was low can fill both bank
+  // cycles of a later turn. The partition is told two cycles ahead and passes
+  // over that turn, so its issue read never waits behind two writes.
+  for (genvar p = 0; p < 4; p++) begin : g_turn_full
+    logic [3:0] turn_channel;
+
+    assign turn_channel = {2'(p), land_phase_q};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        turn_full[p] <= 1'b0;
+      end else begin
+        turn_full[p] <= history_valid[4] & (history_channel[4] == turn_channel)
+                      & history_valid[3] & (history_channel[3] == turn_channel);
+      end
+    end
+  end
 
   // Admission
   logic read_admit;

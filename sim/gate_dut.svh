@@ -103,6 +103,8 @@
   logic [1:0]                      disp_chan;
   logic [2:0]                      disp_die;
   logic [ENTRY_BITS-1:0]           disp_entry;
+  logic                            disp_turn_full;
+  wire  [CHANNELS-1:0]             disp_chan_ready;
   wire                             credit_valid;
   wire  [1:0]                      credit_chan;
   wire  [2:0]                      credit_die;
@@ -131,6 +133,8 @@
     .disp_chan       (disp_chan),
     .disp_die        (disp_die),
     .disp_entry      (disp_entry),
+    .disp_turn_full  (disp_turn_full),
+    .disp_chan_ready (disp_chan_ready),
     .credit_valid    (credit_valid),
     .credit_chan     (credit_chan),
     .credit_die      (credit_die),
@@ -165,6 +169,7 @@
     disp_chan     = '0;
     disp_die      = '0;
     disp_entry    = '0;
+    disp_turn_full = 1'b0;
     retire_valid  = 1'b0;
     retire_slot   = '0;
     cpl_ready     = 1'b1;
@@ -178,6 +183,7 @@
   endtask
 
   task automatic print_outputs(int cycle);
+    $display("OUT %0d disp_chan_ready %b", cycle, disp_chan_ready);
     $display("OUT %0d credit_valid %b", cycle, credit_valid);
     $display("OUT %0d credit_chan %b", cycle, credit_chan);
     $display("OUT %0d credit_die %b", cycle, credit_die);
