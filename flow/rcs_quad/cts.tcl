@@ -92,6 +92,113 @@ check_placement -verbose
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Port registers near their mean arrival
+# ============================================================================
+
+# The port budgets count from the mean clock arrival at the port registers,
+# and each port register must arrive within 5% of the period of that mean.
+# A port register on a slow branch of the tree moves to a nearby leaf whose
+# registers arrive close to the mean (run r19: two at 63 ps over at SS).
+set port_late  40.0
+set port_reach 25.0
+set leaf_room  4
+
+set port_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_name $port] ni {clk scan_en}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  dict set port_registers [$inst getName] $inst
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set port_registers [$inst getName] $inst
+  }
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+set total 0.0
+dict for {name inst} $port_registers {
+  set total [expr {$total + [clock_arrival $inst]}]
+}
+set port_mean [expr {$total / [dict size $port_registers]}]
+
+# Mean arrival of each leaf's registers
+set leaf_arrival {}
+foreach leaf $leaves {
+  set sum   0.0
+  set count 0
+  foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+    set sink_inst [$sink getInst]
+    if {[[$sink_inst getMaster] isSequential] && ![[$sink_inst getMaster] isBlock]} {
+      set sum [expr {$sum + [clock_arrival $sink_inst]}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    dict set leaf_arrival [$leaf getName] [expr {$sum / $count}]
+  }
+}
+
+# Registers are taken from the latest, at most leaf_room to one leaf
+set late {}
+dict for {name inst} $port_registers {
+  lappend late [list $inst [clock_arrival $inst]]
+}
+set moved      0
+set leaf_added {}
+foreach entry [lsort -real -decreasing -index 1 $late] {
+  lassign $entry inst arrival
+  set name [$inst getName]
+  if {$arrival - $port_mean <= $port_late} break
+
+  set clock_pin [$inst findITerm CLK]
+  set own_net   [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  set best     ""
+  set best_gap inf
+  foreach leaf $leaves {
+    if {![dict exists $leaf_arrival [$leaf getName]]} continue
+    if {[dict exists $leaf_added [$leaf getName]] && [dict get $leaf_added [$leaf getName]] >= $leaf_room} continue
+    set net [[$leaf findITerm Y] getNet]
+    if {$net eq $own_net} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {[ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]] > $port_reach} continue
+    set gap [expr {abs([dict get $leaf_arrival [$leaf getName]] - $port_mean)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best     $leaf
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: port register %s at %+.1f ps, no leaf within %.0f um" $name [expr {$arrival - $port_mean}] $port_reach]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$best findITerm Y] getNet]
+  dict incr leaf_added [$best getName]
+  incr moved
+  puts [format "cts: port register %s at %+.1f ps moved to %s" $name [expr {$arrival - $port_mean}] [$best getName]]
+}
+puts [format "cts: %d port registers, mean arrival %.1f ps at SS, %d moved" [dict size $port_registers] $port_mean $moved]
+
+set latest 0.0
+dict for {name inst} $port_registers {
+  set latest [expr {max($latest, [clock_arrival $inst] - $port_mean)}]
+}
+puts [format "cts: latest port register %+.1f ps from the mean after the moves" $latest]
+
+estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_worst_slack -max
