@@ -188,7 +188,8 @@ The write is never delayed, so the partition needs no write buffer. Intake
 spaces the writes instead, for each channel whose ``chan_ready`` is high. It
 keeps the partitions' turn phase, since its phase counter leaves reset in the
 same cycle as theirs and a read admitted at intake is written into its bank
-six cycles later. A channel's frame is the four cycles that begin with its
+six cycles later. A read is admitted at the earliest in the cycle after its
+transfer on the host link. A channel's frame is the four cycles that begin with its
 turn, and a read into a channel whose ``chan_ready`` is high waits at
 admission when its write would break either rule below.
 
@@ -351,6 +352,14 @@ clock port, ``clk``, which carries ``core_clk`` in func and bist and
 ``scan_clk`` in shift. The top's tree drives each partition's ``clk`` pin
 early by the partition's own insertion delay, and flat timing checks the
 result. The clock root is at the centre of the north strip.
+
+In the partition each bank's clock pin hangs two buffer stages above its
+nearest leaf, so the bank is clocked ahead of its wrapper registers.
+Sign-off holds every port register within 5% of the period of the port
+registers' mean arrival. After the tree is built, a port register that
+arrives more than 40 ps after that mean on the placed wires therefore moves to
+a leaf within 25 um whose registers arrive nearest the mean, at most four to
+a leaf.
 
 In the built top the register tree is held back by five buffer stages at
 its root. Every SRAM and partition clock pin has a driver of its own, fed

@@ -320,6 +320,26 @@ module rcs_tb;
   int           frame_margin;
   string        frame_tightest;
 
+  // Turns of a channel after its chan_ready rise
+  bit           rise_log_on;
+  int unsigned  rise_channel;
+  int unsigned  rise_turn;
+  int unsigned  rise_first;
+  int unsigned  rise_at;
+  int unsigned  rise_start;
+  bit           rise_desc [$];
+  bit           rise_ready [$];
+  bit           rise_lanes [$];
+  bit           rise_eligible [$];
+  int unsigned  rise_writes [$];
+  int unsigned  rise_slip;
+  int unsigned  rise_full;
+  int unsigned  rise_full_eligible;
+  int unsigned  rise_taken;
+  int unsigned  rise_delayed;
+  int unsigned  die_spill_cycle [128];
+  int unsigned  ready_high_since [16];
+
   // Round robin between dies and done event waits
   int unsigned  die_pointer [16];
   logic [7:0]   rr_expect [16];
@@ -978,6 +998,9 @@ module rcs_tb;
         r_direct[entry] = die_pending[die_index].size() < WINDOW_DEPTH && !die_spilled[die_index];
         die_pending[die_index].push_back(entry);
         if (die_pending[die_index].size() > WINDOW_DEPTH) begin
+          if (!die_spilled[die_index]) begin
+            die_spill_cycle[die_index] = cycle;
+          end
           die_spilled[die_index] = 1;
         end
         if (die_pending[die_index].size() > 17 + intake_held) begin
@@ -1524,6 +1547,239 @@ module rcs_tb;
     end
   endfunction
 
+  // Upper bound of the free cycle after a turn write. While a channel's
+  // chan_ready is high, a frame whose turn carries a write of the channel
+  // leaves the next cycle free, so a frame takes three writes. Intake sees
+  // chan_ready two cycles after the pin and admits a read one cycle after
+  // its accept, so reads accepted from the cycle after the rise on are held
+  // to the rule, with at most 1 + intake_held of them waiting at intake.
+  // Windows of TURN_SPAN cycles or more are held to the bound.
+  localparam int unsigned TURN_SPAN = 24;
+
+  // Most writes in count consecutive cycles, over the four places of the
+  // first cycle in its frame
+  function automatic int unsigned turn_writes(int unsigned count);
+    int unsigned most;
+    most = 0;
+    for (int place = 0; place < 4; place++) begin
+      int unsigned total;
+      total = count;
+      for (int i = 1; i < int'(count); i++) begin
+        if ((place + i) % 4 == 1) begin
+          total = total - 1;
+        end
+      end
+      if (total > most) begin
+        most = total;
+      end
+    end
+    return most;
+  endfunction
+
+  function automatic void check_turn_spacing(string label, int unsigned channel, int unsigned first,
+                                             int unsigned last);
+    int unsigned taken_sum [$];
+    int unsigned index;
+    int unsigned windows;
+    int unsigned over;
+    int          margin;
+    int unsigned tight_first;
+    int unsigned tight_last;
+    int unsigned tight_taken;
+    int unsigned tight_bound;
+
+    // chan_ready high from the cycle before the first accept
+    if (!chan_ready[channel] || ready_high_since[channel] + 1 > first) begin
+      fail($sformatf("%s: chan_ready of channel %0d low since cycle %0d, so the free cycle after a turn write went unchecked from cycle %0d",
+                     label, channel, ready_high_since[channel], first));
+      return;
+    end
+
+    // Accepts summed over the cycles first to last
+    index = 0;
+    taken_sum.push_back(0);
+    for (int t = int'(first); t <= int'(last); t++) begin
+      int unsigned taken;
+      taken = 0;
+      while (index < accept_log.size() && int'(accept_log[index]) <= t) begin
+        if (int'(accept_log[index]) == t) begin
+          taken = taken + 1;
+        end
+        index = index + 1;
+      end
+      taken_sum.push_back(taken_sum[taken_sum.size() - 1] + taken);
+    end
+
+    windows = 0;
+    over    = 0;
+    margin  = -1000;
+    for (int s = 0; s + int'(TURN_SPAN) <= int'(last) - int'(first) + 1; s++) begin
+      for (int e = s + int'(TURN_SPAN) - 1; e <= int'(last) - int'(first); e++) begin
+        int unsigned taken;
+        int unsigned bound;
+        taken   = taken_sum[e + 1] - taken_sum[s];
+        bound   = turn_writes(e - s + 1) + 1 + intake_held;
+        windows = windows + 1;
+        if (taken > bound) begin
+          over = over + 1;
+        end
+        if (int'(taken) - int'(bound) > margin) begin
+          margin      = int'(taken) - int'(bound);
+          tight_first = first + s;
+          tight_last  = first + e;
+          tight_taken = taken;
+          tight_bound = bound;
+        end
+      end
+    end
+    if (windows == 0) begin
+      fail($sformatf("%s: fewer than %0d cycles of channel %0d accepts with chan_ready high, so the free cycle after a turn write went unchecked",
+                     label, TURN_SPAN, channel));
+      return;
+    end
+    $display("%s: %0d windows of %0d cycles or more from cycle %0d held to three reads a frame, the tightest %0d reads in cycles %0d to %0d against a bound of %0d",
+             label, windows, TURN_SPAN, first, tight_taken, tight_first, tight_last, tight_bound);
+    if (over > 0) begin
+      fail($sformatf("%s: channel %0d took %0d reads in cycles %0d to %0d with chan_ready high, a free cycle after each turn write allows %0d (%0d windows over)",
+                     label, channel, tight_taken, tight_first, tight_last, tight_bound, over));
+    end
+  endfunction
+
+  // A die of the rise channel that the selector can surely serve in a turn
+  // in cycle t. The die is idle since 5 cycles, and its window is complete:
+  // it has not used its overflow list, or not issued since. It holds a read
+  // that entered the window directly and whose write has been launched
+  // before t. A read accepted up to the rise is written 7 cycles after its
+  // accept, or rise_slip cycles later where the trial lets intake hold one,
+  // and a later one may wait at intake, so it counts from 16 cycles.
+  function automatic bit rise_die_ready(int unsigned channel, int unsigned t);
+    for (int d = 0; d < 8; d++) begin
+      int unsigned die_index;
+      die_index = channel * 8 + d;
+      if (die_in_flight[die_index] == 0 && t >= die_done_at[die_index] + 5 &&
+          !(die_spilled[die_index] && die_last_issue[die_index] >= die_spill_cycle[die_index])) begin
+        foreach (die_pending[die_index][i]) begin
+          int unsigned entry;
+          entry = die_pending[die_index][i];
+          if (r_direct[entry] &&
+              t >= r_accept[entry] + (r_accept[entry] <= rise_at ? 8 + rise_slip : 16)) begin
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void step_rise();
+    bit lanes;
+    if (!rise_log_on) begin
+      return;
+    end
+    lanes = lane_ready[(rise_channel / 4) * 2 +: 2] == 2'b11;
+    for (int c = (rise_channel / 4) * 4; c < (rise_channel / 4) * 4 + 4; c++) begin
+      if (c != rise_channel && (channel_work[c] != 0 || lane_wait[c])) begin
+        lanes = 0;
+      end
+    end
+    rise_desc.push_back(chan_desc_valid[rise_channel]);
+    rise_ready.push_back(chan_ready[rise_channel]);
+    rise_lanes.push_back(lanes);
+    rise_eligible.push_back(rise_die_ready(rise_channel, cycle));
+  endfunction
+
+  // Turns of the rise channel against the writes of the burst. Reads
+  // accepted up to rise_at were admitted by rise_at + 1, while intake saw
+  // chan_ready low, and the trial gives their write cycles in rise_writes.
+  // Later reads are admitted from rise_at + 2 on and written from
+  // rise_at + 8 on, so every write up to rise_at + 7 is known. A turn whose
+  // two bank cycles both carry such writes is full and must be passed over.
+  // Every other turn from the rise on must be taken while chan_ready was
+  // high in the cycle before it, a die can surely be served and no lane
+  // request of another channel of the partition can be in the way. A taken
+  // turn's descriptor follows 3 cycles after it, or 4 when a write takes
+  // the turn.
+  function automatic void check_rise_turns(string label);
+    int unsigned last;
+    int unsigned full;
+    int unsigned checked;
+    bit          written [$];
+    last    = rise_start + rise_desc.size() - 1;
+    full    = 0;
+    checked = 0;
+    for (int unsigned t = rise_start; t <= rise_at + 8; t++) begin
+      written.push_back(0);
+    end
+    if (rise_writes.size() == 0 || rise_writes[0] < rise_start || rise_writes[rise_writes.size() - 1] > rise_at + 7) begin
+      fail($sformatf("%s: writes of the burst in cycles %0d to %0d, outside cycles %0d to %0d", label,
+                     rise_writes.size() > 0 ? rise_writes[0] : 0,
+                     rise_writes.size() > 0 ? rise_writes[rise_writes.size() - 1] : 0, rise_start, rise_at + 7));
+      return;
+    end
+    foreach (rise_writes[k]) begin
+      written[rise_writes[k] - rise_start] = 1;
+    end
+
+    for (int unsigned t = rise_at + 1; t + 4 <= last; t++) begin
+      int unsigned i;
+      bit          is_full;
+      bit          early;
+      bit          late;
+      bit          lanes;
+      i = t - rise_start;
+
+      // Descriptors only 3 or 4 cycles after a turn
+      if (rise_desc[i + 4] && (t + 1) % 4 != rise_turn && t % 4 != rise_turn) begin
+        fail($sformatf("%s: channel %0d descriptor in cycle %0d, which is not 3 or 4 cycles after one of its turns (cycles 4n+%0d): its issue read waited for a second bank write",
+                       label, rise_channel, t + 4, rise_turn));
+      end
+      if (t % 4 != rise_turn) begin
+        continue;
+      end
+      is_full = t <= rise_at + 6 && written[i] && written[i + 1];
+      early   = rise_desc[i + 3];
+      late    = rise_desc[i + 4];
+      lanes   = 1;
+      for (int unsigned j = i < 8 ? 0 : i - 8; j <= i; j++) begin
+        lanes = lanes && rise_lanes[j];
+      end
+
+      if (is_full) begin
+        full      = full + 1;
+        rise_full = rise_full + 1;
+        if (rise_eligible[i]) begin
+          rise_full_eligible = rise_full_eligible + 1;
+        end
+        if (early || late) begin
+          fail($sformatf("%s: channel %0d issued in its turn in cycle %0d (descriptor in cycle %0d), whose two bank cycles carry writes of reads admitted while intake saw chan_ready low",
+                         label, rise_channel, t, early ? t + 3 : t + 4));
+        end
+      end else if (rise_ready[i - 1] && lanes && rise_eligible[i]) begin
+        checked    = checked + 1;
+        rise_taken = rise_taken + 1;
+        if (!early && !late) begin
+          fail($sformatf("%s: channel %0d passed over its turn in cycle %0d, which is not full (chan_ready rose in cycle %0d), while a die held a read in its window",
+                         label, rise_channel, t, rise_at));
+        end
+      end
+
+      // Up to rise_at + 7 the bank cycle of the turn is known
+      if (t <= rise_at + 7 && early && written[i]) begin
+        fail($sformatf("%s: channel %0d descriptor in cycle %0d, 3 cycles after its turn, whose bank cycle carries a write of the burst",
+                       label, rise_channel, t + 3));
+      end
+      if (t <= rise_at + 7 && late && !written[i]) begin
+        fail($sformatf("%s: channel %0d descriptor in cycle %0d, 4 cycles after its turn, whose bank cycle carries no write",
+                       label, rise_channel, t + 4));
+      end
+      if (late) begin
+        rise_delayed = rise_delayed + 1;
+      end
+    end
+    $display("%s: chan_ready of channel %0d rose in cycle %0d, %0d cycles after the burst began, turn in cycles 4n+%0d; %0d full turns passed over, %0d other turns checked as taken",
+             label, rise_channel, rise_at, rise_at - rise_first, rise_turn, full, checked);
+  endfunction
+
   always @(negedge core_clk) begin
     bit response_now;
     #0.001;
@@ -1597,6 +1853,12 @@ module rcs_tb;
 
       step_gaps();
       step_burst();
+      step_rise();
+      for (int c = 0; c < 16; c++) begin
+        if (!chan_ready[c]) begin
+          ready_high_since[c] = cycle + 1;
+        end
+      end
 
       // Completion link, held stable until it transfers
       if (cpl_last_valid && !cpl_last_ready && (!host_cpl_valid || host_cpl_data != cpl_last_data)) begin
@@ -2143,6 +2405,7 @@ module rcs_tb;
     wait_host_empty();
     log_accepts = 0;
     check_burst("R3 burst", channel, 128);
+    check_turn_spacing("R3 burst", channel, accept_log[0], accept_log[127]);
     wait_quiet();
     print_gaps("R3 burst", channel);
     if (gap_checked[channel] < 16) begin
@@ -2299,6 +2562,7 @@ module rcs_tb;
       wait_quiet();
 
       check_burst($sformatf("bank stream %0d", offset), channel, 60);
+      check_turn_spacing($sformatf("bank stream %0d", offset), channel, rise + 1, accept_log[59]);
       if (gap_low_at[channel] > rise) begin
         fail($sformatf("bank stream %0d: chan_ready of channel %0d fell in cycle %0d", offset, channel,
                        gap_low_at[channel]));
@@ -2557,6 +2821,8 @@ module rcs_tb;
       wait_host_empty();
       log_accepts = 0;
       check_burst($sformatf("frame limit, shallow dies, channel %0d", channel), channel, 24, 1);
+      check_turn_spacing($sformatf("frame limit, shallow dies, channel %0d", channel), channel, accept_log[0],
+                         accept_log[23]);
       wait_channel_empty(channel);
 
       // Five reads on each die behind chan_ready low
@@ -2582,6 +2848,7 @@ module rcs_tb;
       wait_host_empty();
       log_accepts = 0;
       check_burst(label, channel, 48);
+      check_turn_spacing(label, channel, rise + 1, accept_log[47]);
       check_frame_limit(label, channel);
 
       // A turn taken every 4 cycles while the stream runs
@@ -2828,6 +3095,394 @@ module rcs_tb;
     end
     $display("turn phase: channel positions 0 to 3 have descriptors in cycles %s %s %s %s modulo 4",
              mask_text(turn_mask[0]), mask_text(turn_mask[1]), mask_text(turn_mask[2]), mask_text(turn_mask[3]));
+  endtask
+
+  // Burst into a channel whose chan_ready is low, with no other traffic and
+  // key tags that hit in the slot map, so nothing can make intake wait. The
+  // first write lands in cycle place of the channel's frame, 7 cycles after
+  // the first accept.
+  task automatic idle_burst_trial(string label, int unsigned channel, int unsigned place,
+                                  logic [15:0] tags [4]);
+    int unsigned first;
+    int unsigned span;
+    int unsigned done_before;
+    wait_quiet();
+    chan_force_low[channel] = 1;
+    wait_cycles(24);
+    wait_phase((turn_zero + channel + place + 1) % 4);
+    if (lane_ready != 8'hFF) begin
+      fail($sformatf("%s: lane_ready 0x%02h before the burst", label, lane_ready));
+    end
+    done_before = done_total;
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 48; k++) begin
+      send_read(k % 15, tags[k % 4], channel, k % 8);
+    end
+    first = cycle;
+    while (accept_log.size() < 48 && cycle - first < 200) begin
+      tick();
+    end
+    log_accepts = 0;
+    if (accept_log.size() < 48) begin
+      fail($sformatf("%s: %0d of 48 reads into channel %0d accepted in 200 cycles", label,
+                     accept_log.size(), channel));
+      finish_run();
+    end
+    span = accept_log[47] - first + 1;
+    $display("%s: 48 reads into channel %0d with chan_ready low accepted in cycles %0d to %0d, %0d cycles from the first offer",
+             label, channel, accept_log[0], accept_log[47], span);
+    if (span != 48) begin
+      fail($sformatf("%s: 48 reads into channel %0d with chan_ready low took %0d cycles from the first offer to the last accept, host_req_ready low in %0d of them; one read per cycle takes 48",
+                     label, channel, span, span - 48));
+    end
+    chan_force_low[channel] = 0;
+    wait_quiet();
+    if (done_total - done_before != 48) begin
+      fail($sformatf("%s: %0d of 48 reads completed", label, done_total - done_before));
+    end
+  endtask
+
+  // A channel issues from deep dies, then its chan_ready falls in cycle
+  // place of its frame and a burst follows from the next cycle. Intake sees
+  // the fall from the cycle after, while credits of the last reads still
+  // arrive, and keeps no bank cycles for the channel.
+  task automatic fall_burst_trial(string label, int unsigned channel, int unsigned place,
+                                  logic [15:0] tags [4]);
+    int unsigned fall;
+    int unsigned first;
+    int unsigned span;
+    int unsigned deepest;
+    int unsigned done_before;
+    wait_quiet();
+    done_before = done_total;
+    chan_force_low[channel] = 1;
+    for (int k = 0; k < 48; k++) begin
+      send_read((k + 3) % 15, tags[k % 4], channel, k % 8);
+    end
+    wait_host_empty();
+    wait_cycles(12);
+    chan_force_low[channel] = 0;
+    wait_cycles(36);
+    wait_phase((turn_zero + channel + place) % 4);
+    chan_force_low[channel] = 1;
+    fall    = cycle;
+    deepest = 0;
+    for (int d = 0; d < 8; d++) begin
+      if (die_pending[channel * 8 + d].size() > deepest) begin
+        deepest = die_pending[channel * 8 + d].size();
+      end
+    end
+    if (!last_desc_seen[channel] || fall - last_desc_cycle[channel] > 8 || deepest < WINDOW_DEPTH + 1) begin
+      fail($sformatf("%s: channel %0d was not issuing from deep dies when chan_ready fell (last descriptor in cycle %0d, deepest die %0d reads)",
+                     label, channel, last_desc_cycle[channel], deepest));
+    end
+    tick();
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 24; k++) begin
+      send_read((k + 5) % 15, tags[(k + 2) % 4], channel, (k + 3) % 8);
+    end
+    first = cycle;
+    while (accept_log.size() < 24 && cycle - first < 200) begin
+      tick();
+    end
+    log_accepts = 0;
+    if (accept_log.size() < 24) begin
+      fail($sformatf("%s: %0d of 24 reads into channel %0d accepted in 200 cycles", label,
+                     accept_log.size(), channel));
+      finish_run();
+    end
+    span = accept_log[23] - first + 1;
+    $display("%s: chan_ready of channel %0d fell in cycle %0d with its last descriptor in cycle %0d and a die holding %0d reads, 24 reads accepted in cycles %0d to %0d, %0d cycles from the first offer",
+             label, channel, fall, last_desc_cycle[channel], deepest, accept_log[0], accept_log[23], span);
+    if (span != 24) begin
+      fail($sformatf("%s: 24 reads into channel %0d took %0d cycles from the first offer to the last accept after its chan_ready fell, while its credits of the last 16 cycles came back and its dies were deep; one read per cycle takes 24",
+                     label, channel, span));
+    end
+    chan_force_low[channel] = 0;
+    wait_quiet();
+    if (done_total - done_before != 72) begin
+      fail($sformatf("%s: %0d of 72 reads completed", label, done_total - done_before));
+    end
+  endtask
+
+  // Bursts into a channel whose chan_ready is low, one channel per
+  // partition, then the same after the channel issued from deep dies
+  task automatic run_idle_channel_burst();
+    logic [15:0] tags [4];
+    int unsigned channels [4];
+    max_cycles = 30000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    tags     = '{16'h4C21, 16'h6D13, 16'h2E95, 16'h7A48};
+    channels = '{0, 5, 10, 15};
+
+    // Key tags held in the slot map
+    foreach (tags[i]) begin
+      send_read(i, tags[i], channels[i], i);
+    end
+    wait_quiet();
+    find_turn_zero(tags[0]);
+
+    foreach (channels[n]) begin
+      for (int place = 0; place < 4; place++) begin
+        idle_burst_trial($sformatf("idle channel burst, channel %0d, first write in cycle %0d of its frame",
+                                   channels[n], place), channels[n], place, tags);
+      end
+    end
+    foreach (channels[n]) begin
+      for (int place = n % 2; place < 4; place += 2) begin
+        fall_burst_trial($sformatf("idle channel burst after issuing, channel %0d, fall in cycle %0d of its frame",
+                                   channels[n], place), channels[n], place, tags);
+      end
+    end
+  endtask
+
+  // Burst into a channel whose chan_ready rises in its middle. The rise
+  // comes in cycle offset of the channel's frame, lead cycles after the
+  // first accept. Kind 1 has five reads on each die before the burst. Kind
+  // 2 pauses the burst for 8 cycles after the read whose write ends a full
+  // turn, so that the bank cycle after that turn is free, and a read
+  // selected in the full turn would launch there, 5 cycles before its
+  // descriptor.
+  localparam int unsigned RISE_PAUSE = 8;
+
+  task automatic rise_trial(string label, int unsigned channel, int unsigned offset, int unsigned kind,
+                            logic [15:0] tags [4]);
+    int unsigned turn;
+    int unsigned lead;
+    int unsigned count;
+    int unsigned opening;
+    wait_quiet();
+    chan_force_low[channel] = 1;
+    if (kind == 1) begin
+      for (int k = 0; k < 40; k++) begin
+        send_read(k % 15, tags[k % 4], channel, k % 8);
+      end
+      wait_host_empty();
+    end
+    wait_cycles(24);
+    turn   = (turn_zero + channel) % 4;
+    lead   = 10 + (channel + offset) % 4;
+    count  = kind == 1 ? 40 : 48;
+    opening = kind == 2 ? lead - (offset + 2) % 4 + 1 : count;
+    wait_phase((turn + offset + 16 - lead) % 4);
+    watch_gaps(channel, 1);
+    watch_burst(channel);
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < int'(opening); k++) begin
+      send_read((k + 7) % 15, tags[(k + 1) % 4], channel, (k + channel) % 8);
+    end
+    rise_channel = channel;
+    rise_turn    = turn;
+    rise_first   = cycle;
+    rise_start   = cycle;
+    rise_at      = cycle + lead;
+    rise_desc.delete();
+    rise_ready.delete();
+    rise_lanes.delete();
+    rise_eligible.delete();
+    rise_log_on = 1;
+    wait_cycles(lead);
+    chan_force_low[channel] = 0;
+    if (opening < count) begin
+      wait_cycles(opening + RISE_PAUSE - lead);
+      for (int k = opening; k < int'(count); k++) begin
+        send_read((k + 7) % 15, tags[(k + 1) % 4], channel, (k + channel) % 8);
+      end
+    end
+    wait_host_empty();
+    log_accepts = 0;
+
+    // Reads up to the rise taken one a cycle as offered, so none waited
+    for (int k = 0; k <= int'(lead) && k < int'(opening); k++) begin
+      if (accept_log[k] != rise_first + k) begin
+        fail($sformatf("%s: read %0d of the burst into channel %0d accepted in cycle %0d, before the rise in cycle %0d one read a cycle from cycle %0d",
+                       label, k, channel, accept_log[k], rise_at, rise_first));
+        break;
+      end
+    end
+    if (rise_cycle[channel] != rise_at) begin
+      fail($sformatf("%s: chan_ready of channel %0d rose in cycle %0d, planned for cycle %0d", label, channel,
+                     rise_cycle[channel], rise_at));
+    end
+
+    // Reads up to the rise are written 7 cycles after their accept
+    rise_writes.delete();
+    rise_slip = 0;
+    foreach (accept_log[k]) begin
+      if (accept_log[k] <= rise_at) begin
+        rise_writes.push_back(accept_log[k] + 7);
+      end
+    end
+
+    if (kind != 2) begin
+      check_burst(label, channel, count);
+      check_turn_spacing(label, channel, rise_at + 1, accept_log[count - 1]);
+    end else begin
+      wait_cycles(BURST_GUARD + 6);
+      burst_log_on = 0;
+    end
+    if (kind == 1) begin
+      check_frame_limit(label, channel);
+    end
+    wait_cycles(24);
+    rise_log_on = 0;
+    if (gap_low_at[channel] >= rise_at) begin
+      fail($sformatf("%s: chan_ready of channel %0d or a lane_ready of its partition low in cycle %0d",
+                     label, channel, gap_low_at[channel]));
+    end
+    check_rise_turns(label);
+    watch_gaps(channel, 0);
+    wait_quiet();
+  endtask
+
+  // chan_ready falls in a turn f of a channel that issues from deep dies,
+  // and twelve reads are accepted one a cycle from f - 2. The first three
+  // fill cycles 1 to 3 of the frame from f + 4. Intake admits the third in
+  // f + 1, when it still sees chan_ready high, so the frame rule makes it
+  // wait one cycle, and from f + 2 on it sees chan_ready low and admits the
+  // rest one a cycle, each in the cycle after its accept or after the read
+  // ahead of it. The last write then ends the full turn f + 16, and
+  // chan_ready rises again in f + 12, so the selector must pass over that
+  // turn. Had intake admitted the third read in f + 1, the writes would
+  // end in f + 16 and the turn would not be full.
+  localparam int unsigned EDGE_READS = 12;
+
+  task automatic edge_trial(string label, int unsigned channel, logic [15:0] tags [4]);
+    int unsigned turn;
+    int unsigned fall;
+    int unsigned deepest;
+    int unsigned admit;
+    wait_quiet();
+    chan_force_low[channel] = 1;
+    for (int k = 0; k < 48; k++) begin
+      send_read((k + 3) % 15, tags[k % 4], channel, k % 8);
+    end
+    wait_host_empty();
+    wait_cycles(12);
+    chan_force_low[channel] = 0;
+    wait_cycles(36);
+    turn = (turn_zero + channel) % 4;
+    wait_phase((turn + 2) % 4);
+
+    watch_gaps(channel, 1);
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < int'(EDGE_READS); k++) begin
+      send_read((k + 9) % 15, tags[(k + 3) % 4], channel, (k + 5) % 8);
+    end
+    rise_channel = channel;
+    rise_turn    = turn;
+    rise_first   = cycle;
+    rise_start   = cycle;
+    rise_at      = cycle + 14;
+    rise_desc.delete();
+    rise_ready.delete();
+    rise_lanes.delete();
+    rise_eligible.delete();
+    rise_log_on = 1;
+    wait_cycles(2);
+    chan_force_low[channel] = 1;
+    fall    = cycle;
+    deepest = 0;
+    for (int d = 0; d < 8; d++) begin
+      if (die_pending[channel * 8 + d].size() > deepest) begin
+        deepest = die_pending[channel * 8 + d].size();
+      end
+    end
+    if (!last_desc_seen[channel] || fall - last_desc_cycle[channel] > 8 || deepest < WINDOW_DEPTH + 2) begin
+      fail($sformatf("%s: channel %0d was not issuing from deep dies when chan_ready fell in cycle %0d (last descriptor in cycle %0d, deepest die %0d reads)",
+                     label, channel, fall, last_desc_cycle[channel], deepest));
+    end
+    wait_cycles(12);
+    chan_force_low[channel] = 0;
+    wait_host_empty();
+    log_accepts = 0;
+
+    // Admissions and writes of the twelve reads
+    rise_writes.delete();
+    rise_slip = 1;
+    if (accept_log.size() != EDGE_READS || accept_log[0] != fall - 2 || accept_log[1] != fall - 1 ||
+        accept_log[2] != fall) begin
+      fail($sformatf("%s: first reads of channel %0d accepted in cycles %0d, %0d and %0d, offered in cycles %0d to %0d",
+                     label, channel, accept_log[0], accept_log[1], accept_log[2], fall - 2, fall));
+    end else begin
+      admit = 0;
+      foreach (accept_log[k]) begin
+        if (k == 2) begin
+          admit = fall + 2;
+        end else begin
+          admit = accept_log[k] + 1 > admit + 1 ? accept_log[k] + 1 : admit + 1;
+        end
+        rise_writes.push_back(admit + 6);
+      end
+      if (admit > rise_at + 1) begin
+        fail($sformatf("%s: last read of channel %0d admitted in cycle %0d, after intake saw chan_ready rise",
+                       label, channel, admit));
+      end
+    end
+
+    wait_cycles(24);
+    rise_log_on = 0;
+    if (rise_cycle[channel] != rise_at) begin
+      fail($sformatf("%s: chan_ready of channel %0d rose in cycle %0d, planned for cycle %0d", label, channel,
+                     rise_cycle[channel], rise_at));
+    end
+    if (gap_low_at[channel] >= rise_at) begin
+      fail($sformatf("%s: chan_ready of channel %0d or a lane_ready of its partition low in cycle %0d",
+                     label, channel, gap_low_at[channel]));
+    end
+    if (rise_writes.size() == EDGE_READS) begin
+      check_rise_turns(label);
+    end
+    watch_gaps(channel, 0);
+    wait_quiet();
+  endtask
+
+  // Rise cycles at every place of the frame, dies with few and many reads,
+  // and bursts that pause after the rise
+  task automatic run_ready_rise();
+    logic [15:0] tags [4];
+    int unsigned channels [4];
+    string       kinds [3];
+    max_cycles = 40000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    tags     = '{16'h4C21, 16'h6D13, 16'h2E95, 16'h7A48};
+    channels = '{3, 4, 9, 14};
+    kinds    = '{"shallow dies", "deep dies", "shallow dies, pause"};
+    rise_full          = 0;
+    rise_full_eligible = 0;
+    rise_taken         = 0;
+    rise_delayed       = 0;
+
+    // Key tags held in the slot map
+    foreach (tags[i]) begin
+      send_read(i, tags[i], channels[i], i);
+    end
+    wait_quiet();
+    find_turn_zero(tags[0]);
+
+    foreach (channels[n]) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          rise_trial($sformatf("ready rise, channel %0d, %s, rise in cycle %0d of the frame", channels[n],
+                               kinds[kind], offset), channels[n], offset, kind, tags);
+        end
+      end
+      edge_trial($sformatf("ready fall and rise, channel %0d", channels[n]), channels[n], tags);
+    end
+    $display("ready rise: %0d full turns passed over, %0d of them with a die ready to issue; %0d other turns taken as required, %0d descriptors delayed by a write in their turn",
+             rise_full, rise_full_eligible, rise_taken, rise_delayed);
+    if (rise_full_eligible == 0) begin
+      fail("ready rise: no full turn found a die ready to issue, so passing over went unchecked");
+    end
+    if (rise_taken < 64) begin
+      fail($sformatf("ready rise: only %0d turns checked as taken", rise_taken));
+    end
   endtask
 
   // R4 intake, slot map buckets and 64 pinned slots
@@ -3923,6 +4578,7 @@ module rcs_tb;
     last_progress        = 0;
     window_on    = 0;
     log_accepts  = 0;
+    rise_log_on  = 0;
     watch_key_on = 0;
     cfg_responses = 0;
     early_reuse   = 0;
@@ -3962,9 +4618,10 @@ module rcs_tb;
       lane_change_cycle[l] = 0;
     end
     for (int c = 0; c < 16; c++) begin
-      done_wait[c]     = 0;
-      done_wait_max[c] = 0;
-      entry_hold[c]    = 0;
+      done_wait[c]        = 0;
+      done_wait_max[c]    = 0;
+      entry_hold[c]       = 0;
+      ready_high_since[c] = 0;
     end
     window_accepts     = 0;
     window_completions = 0;
@@ -4018,6 +4675,8 @@ module rcs_tb;
         "turn_phase":    run_turn_phase();
         "frame_limit":   run_frame_limit();
         "overflow_full": run_overflow_full();
+        "idle_channel_burst": run_idle_channel_burst();
+        "ready_rise":    run_ready_rise();
         default: begin
           fail($sformatf("unknown test %s", test_list[n]));
         end
