@@ -1,17 +1,17 @@
 name,figure,value
 rcs_quad,bench_reads_per_kcycle,986
-rcs_quad,cell_area_um2,6116.4
-rcs_quad,core_area_um2,13723
-rcs_quad,die_area_um2,14238.5
+rcs_quad,cell_area_um2,6128.21
+rcs_quad,core_area_um2,13740.2
+rcs_quad,die_area_um2,14255.7
 rcs_quad,excepted_endpoints,0
 rcs_quad,exceptions,6
-rcs_quad,hold_slack_ns,0.008304
+rcs_quad,hold_slack_ns,0.006465
 rcs_quad,period_ns,1.111
-rcs_quad,power_mw,41.8039
-rcs_quad,setup_slack_ns,0.076554
-rcs_quad,synth_cells,40428
-rcs_quad,timed_endpoints,44080
-rcs_quad,wire_length_um,216475
+rcs_quad,power_mw,41.8094
+rcs_quad,setup_slack_ns,0.068964
+rcs_quad,synth_cells,40510
+rcs_quad,timed_endpoints,44098
+rcs_quad,wire_length_um,215188
 rcs_top,bench_reads_per_kcycle,986
 rcs_top,cell_area_um2,7982.04
 rcs_top,core_area_um2,93746.3
