@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=phases,turn_phase",
       "+test=window,bank_stream,frame_limit",
-      "+test=tags",
+      "+test=tags,credit_wait",
       "+test=drain,overflow_full",
       "+test=reset",
       "+test=stress +seed=2",

@@ -2905,20 +2905,26 @@ module rcs_tb;
     wait_quiet();
   endtask
 
-  // A full die's overflow list takes its last entry. The die's choice
-  // matches a lane and no other die's does, so the die issues first when
-  // chan_ready rises, while reads for its other dies arrive at three in
-  // four cycles. Those bank writes and the other dies' issue reads hold the
-  // die's refill back until its next read has joined the overflow list,
-  // so the refill launches with the list at REGION_ENTRIES + 1 -
-  // WINDOW_DEPTH entries. The next read lands only a few cycles ahead of
-  // the refill, so the stream starts and chan_ready rises at fixed cycles
-  // of the channel's frame, given as offsets from its turn.
-  localparam int unsigned OVERFLOW_FILLERS    = 24;
-  localparam int unsigned FILLERS_BEFORE_RISE = 6;
-  localparam int unsigned NEXT_READ_AFTER     = 11;
-  localparam int unsigned STREAM_TURN_OFFSET  = 0;
-  localparam int unsigned RISE_TURN_OFFSET    = 1;
+  // A full die's overflow list takes its last entry. The die holds 16 reads
+  // and its choice matches a lane, while no other die's does. Reads for the
+  // channel's other dies stream in at one per cycle while its chan_ready is
+  // low, so intake spaces none of them and every bank cycle carries a write,
+  // except the cycle of one read for another partition. chan_ready is raised
+  // for one cycle, so that the die is selected in the turn whose bank cycles
+  // hold that free cycle, and its issue read takes it. The writes behind it
+  // hold the refill back until the die's next read, which is sent after its
+  // credit is back, has joined the overflow list, so the refill launches with
+  // the list at REGION_ENTRIES + 1 - WINDOW_DEPTH entries. The turn is found
+  // from the accept cycle of the read that leaves the free cycle, since a
+  // read is written into its bank ACCEPT_TO_WRITE cycles after its transfer.
+  // The free cycle is tried at both places of the turn's two bank cycles.
+  localparam int unsigned ACCEPT_TO_WRITE     = 7;
+  localparam int unsigned FILLERS_BEFORE_GAP  = 6;
+  localparam int unsigned NEXT_READ_AFTER_GAP = 12;
+  localparam int unsigned FILLERS_AFTER_NEXT  = 8;
+
+  int unsigned overflow_reached;
+  int unsigned overflow_missed;
 
   function automatic bit lane_holds(int unsigned first_lane, logic [15:0] key_tag);
     for (int l = 0; l < 2; l++) begin
@@ -2929,20 +2935,30 @@ module rcs_tb;
     return 0;
   endfunction
 
-  task automatic overflow_trial(int unsigned channel, int unsigned die, logic [15:0] pool [4]);
+  task automatic overflow_trial(int unsigned channel, int unsigned die, int unsigned place,
+                                logic [15:0] pool [4], output bit reached);
     int unsigned partition;
     int unsigned first_lane;
     int unsigned sibling;
-    int unsigned base;
+    int unsigned spacer;
     int unsigned start;
+    int unsigned turn;
+    int unsigned gap_write;
+    int unsigned pulse;
+    int unsigned next_accept;
     int unsigned last_issue [8];
+    int unsigned issue_cycle;
+    int unsigned stream_reads;
     logic [15:0] die_tag;
     logic [15:0] filler_tag;
     bit          found;
+    bit          contiguous;
 
     partition  = channel / 4;
     first_lane = partition * 2;
     sibling    = partition * 4 + (channel + 1) % 4;
+    spacer     = (channel + 4) % 16;
+    reached    = 0;
     wait_partition_quiet(partition);
 
     // Key tags, one that a lane may hold for the die and one that no lane holds
@@ -2972,28 +2988,75 @@ module rcs_tb;
       fail($sformatf("overflow full, channel %0d die %0d: lanes of partition %0d do not hold key 0x%04h alone",
                      channel, die, partition, die_tag));
     end
-
-    // Reads for the other dies, chan_ready rising once six are in, and the
-    // die's next read behind the eleventh
-    wait_phase((turn_zero + channel + STREAM_TURN_OFFSET) % 4);
-    base = accepted;
-    for (int k = 0; k < OVERFLOW_FILLERS; k++) begin
-      if (k == NEXT_READ_AFTER) begin
-        send_read(14, die_tag, channel, die);
-      end
-      send_read((k + 3) % 14, filler_tag, channel, (die + 1 + k % 7) % 8);
+    for (int d = 0; d < 8; d++) begin
+      last_issue[d] = die_last_issue[channel * 8 + d];
     end
+
+    // Stream into the other dies with one read for another partition, placed
+    // so that the free bank cycle falls at the given place of the turn
+    turn = (turn_zero + channel) % 4;
+    wait_phase((turn + place + 16 - ACCEPT_TO_WRITE - FILLERS_BEFORE_GAP) % 4);
+    stream_reads = FILLERS_BEFORE_GAP + 1 + NEXT_READ_AFTER_GAP + FILLERS_AFTER_NEXT;
+    for (int k = 0; k < stream_reads; k++) begin
+      if (k == FILLERS_BEFORE_GAP) begin
+        send_read(14, filler_tag, spacer, die);
+      end else if (k == FILLERS_BEFORE_GAP + NEXT_READ_AFTER_GAP) begin
+        send_read(14, die_tag, channel, die);
+      end else begin
+        send_read((k + 3) % 14, filler_tag, channel, (die + 1 + k % 7) % 8);
+      end
+    end
+    accept_log.delete();
+    log_accepts = 1;
     start = cycle;
-    while (accepted - base < FILLERS_BEFORE_RISE) begin
+    while (accept_log.size() <= FILLERS_BEFORE_GAP) begin
       tick();
       if (cycle - start > 40) begin
         fail($sformatf("overflow full, channel %0d die %0d: reads not accepted", channel, die));
         finish_run();
       end
     end
-    wait_phase((turn_zero + channel + RISE_TURN_OFFSET) % 4);
-    for (int d = 0; d < 8; d++) begin
-      last_issue[d] = die_last_issue[channel * 8 + d];
+
+    // One cycle of chan_ready for the turn whose bank cycles hold the free one
+    gap_write = accept_log[FILLERS_BEFORE_GAP] + ACCEPT_TO_WRITE;
+    pulse     = 0;
+    if ((gap_write + 4 - turn) % 4 <= 1) begin
+      pulse = gap_write - (gap_write + 4 - turn) % 4 - 1;
+      while (cycle < pulse) begin
+        tick();
+      end
+      chan_force_low[channel] = 0;
+      tick();
+      chan_force_low[channel] = 1;
+    end
+
+    // The die's descriptor on the pins 3 or 4 cycles after its turn
+    issue_cycle = 0;
+    start = cycle;
+    while (host_queue.size() > 0 || host_holding) begin
+      tick();
+      if (issue_cycle == 0 && die_last_issue[channel * 8 + die] != last_issue[die]) begin
+        issue_cycle = die_last_issue[channel * 8 + die];
+      end
+      if (cycle - start > 200) begin
+        break;
+      end
+    end
+    log_accepts = 0;
+    contiguous = accept_log.size() == stream_reads;
+    for (int i = 1; i < accept_log.size(); i++) begin
+      if (accept_log[i] != accept_log[i - 1] + 1) begin
+        contiguous = 0;
+      end
+    end
+    next_accept = accept_log.size() > FILLERS_BEFORE_GAP + NEXT_READ_AFTER_GAP ?
+                  accept_log[FILLERS_BEFORE_GAP + NEXT_READ_AFTER_GAP] : 0;
+    reached = pulse != 0 && contiguous && issue_cycle >= pulse + 4 && issue_cycle <= pulse + 5 &&
+              next_accept > issue_cycle;
+    if (reached) begin
+      overflow_reached = overflow_reached + 1;
+    end else begin
+      overflow_missed = overflow_missed + 1;
     end
     chan_force_low[channel] = 0;
 
@@ -3001,7 +3064,6 @@ module rcs_tb;
     start = cycle;
     found = 0;
     while (!found) begin
-      tick();
       for (int d = 0; d < 8; d++) begin
         if (!found && die_last_issue[channel * 8 + d] != last_issue[d]) begin
           found = 1;
@@ -3011,6 +3073,9 @@ module rcs_tb;
           end
         end
       end
+      if (!found) begin
+        tick();
+      end
       if (!found && cycle - start > 40) begin
         fail($sformatf("overflow full, channel %0d die %0d: no descriptor 40 cycles after chan_ready rose", channel, die));
         found = 1;
@@ -3018,13 +3083,20 @@ module rcs_tb;
     end
   endtask
 
-  // Every die of every channel, trials on the four partitions in turn
+  // Every die of every channel, trials on the four partitions in turn. A
+  // die whose trials never reached a refill with a full overflow list, as
+  // the pins show it, fails.
   task automatic run_overflow_full();
     logic [15:0] pool [4];
-    max_cycles = 30000;
+    bit          reached;
+    bit          any;
+    int unsigned channel;
+    max_cycles = 200000;
     chan_latency_min = 1;
     chan_latency_max = 2;
     pool = '{16'h3A51, 16'h5C0E, 16'h7E29, 16'h1B64};
+    overflow_reached = 0;
+    overflow_missed  = 0;
     cfg_write(REG_AGE_LIMIT, AGE_LIMIT_RESET);
 
     // Slot map warmed, so no read of a trial costs a miss bubble
@@ -3035,12 +3107,115 @@ module rcs_tb;
 
     for (int round = 0; round < 8; round++) begin
       for (int k = 0; k < 16; k++) begin
-        overflow_trial((k % 4) * 4 + k / 4, (round + k) % 8, pool);
+        channel = (k % 4) * 4 + k / 4;
+        any = 0;
+        for (int place = 0; place < 2; place++) begin
+          overflow_trial(channel, (round + k) % 8, place, pool, reached);
+          any = any | reached;
+        end
+        if (!any) begin
+          fail($sformatf("overflow full, channel %0d die %0d: no trial had the die issue in the turn of the free bank cycle with its next read behind it and no intake stall",
+                         channel, (round + k) % 8));
+        end
       end
     end
     wait_quiet();
-    $display("overflow full: 128 dies filled, each issuing first while reads for its channel's other dies arrived, turn of channel position 0 in cycles 4n+%0d",
-             turn_zero);
+    $display("overflow full: 128 dies filled, %0d trials reached a refill behind the next read, %0d did not, turn of channel position 0 in cycles 4n+%0d",
+             overflow_reached, overflow_missed, turn_zero);
+  endtask
+
+  // A die credit that waits. Channels two and three places before the
+  // target in the turn order launch in the cycle before its turn, the first
+  // of them held there by a bank write in its own turn, so one of their
+  // credits waits into the target's turn. The target's read is written just
+  // early enough to be chosen for that turn, so its die is chosen one cycle
+  // before it launches, and its credit waits behind the other one. A read
+  // for another partition keeps the five writes in consecutive cycles. Each
+  // trial starts them at another place of the frame.
+  task automatic credit_wait_trial(int unsigned channel, int unsigned phase, int unsigned die,
+                                   logic [15:0] key_tag);
+    int unsigned partition;
+    int unsigned held_channel;
+    int unsigned other_channel;
+    partition     = channel / 4;
+    held_channel  = partition * 4 + (channel + 2) % 4;
+    other_channel = partition * 4 + (channel + 3) % 4;
+    wait_partition_quiet(partition);
+    wait_cycles(8);
+    wait_phase(phase);
+    send_read((channel + 1) % 15, key_tag, held_channel, (die + 3) % 8);
+    send_read((channel + 2) % 15, key_tag, other_channel, (die + 5) % 8);
+    send_read((channel + 3) % 15, key_tag, (channel + 4) % 16, die);
+    send_read((channel + 4) % 15, key_tag, channel, die);
+    send_read((channel + 5) % 15, key_tag, held_channel, (die + 6) % 8);
+    wait_host_empty();
+  endtask
+
+  // Every die of a partition takes exactly its 16 reads while its channels'
+  // chan_ready is low, so a credit returned for another die shows as a die
+  // that stalls intake with fewer reads outstanding
+  task automatic credit_audit(int unsigned partition, logic [15:0] key_tag);
+    int unsigned count_before;
+    int unsigned start;
+    bit          reported;
+    wait_partition_quiet(partition);
+    for (int c = partition * 4; c < partition * 4 + 4; c++) begin
+      chan_force_low[c] = 1;
+    end
+    wait_cycles(8);
+    count_before = accepted;
+    for (int k = 0; k < 16; k++) begin
+      for (int d = 0; d < 32; d++) begin
+        send_read((k * 32 + d) % 15, key_tag, partition * 4 + d / 8, d % 8);
+      end
+    end
+    start = cycle;
+    while ((host_queue.size() > 0 || host_holding) && cycle - start < 1000) begin
+      tick();
+    end
+    if (accepted - count_before != 512) begin
+      fail($sformatf("credit audit, partition %0d: %0d of 512 reads, 16 for each die, accepted with chan_ready low and none issued",
+                     partition, accepted - count_before));
+      reported = 0;
+      for (int k = 0; k < 16 && !reported; k++) begin
+        for (int d = 0; d < 32 && !reported; d++) begin
+          if (die_pending[partition * 32 + d].size() <= k) begin
+            fail($sformatf("credit audit: channel %0d die %0d stalls intake with %0d reads outstanding, its region holds 16",
+                           partition * 4 + d / 8, d % 8, die_pending[partition * 32 + d].size()));
+            reported = 1;
+          end
+        end
+      end
+    end
+    for (int c = partition * 4; c < partition * 4 + 4; c++) begin
+      chan_force_low[c] = 0;
+    end
+    wait_partition_quiet(partition);
+  endtask
+
+  // Credits that wait behind another channel's, for every channel and
+  // every place of the frame, then every die's credits counted
+  task automatic run_credit_wait();
+    logic [15:0] key_tag;
+    max_cycles = 40000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    key_tag = 16'h4D2B;
+    send_read(0, key_tag, 0, 0);
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      for (int position = 0; position < 4; position++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          credit_wait_trial(p * 4 + position, phase, 1 + (position * 4 + phase) % 7, key_tag);
+        end
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      credit_audit(p, key_tag);
+    end
+    wait_quiet();
+    $display("credit wait: 64 trials, then 16 reads offered to each of the 128 dies with chan_ready low");
   endtask
 
   // Bank writes that meet a channel's turn, one channel and a whole partition
@@ -4675,6 +4850,7 @@ module rcs_tb;
         "turn_phase":    run_turn_phase();
         "frame_limit":   run_frame_limit();
         "overflow_full": run_overflow_full();
+        "credit_wait":   run_credit_wait();
         "idle_channel_burst": run_idle_channel_burst();
         "ready_rise":    run_ready_rise();
         default: begin
