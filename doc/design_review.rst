@@ -10,8 +10,9 @@ Smolikas-RCS design review
 ==========
 
 The plan was reviewed against the requirements by working concrete cases
-through it. Rows R1 to R10 come from that review, and rows S1 to S4 from a
-second reading of the plan against the interface. Every fix is part of the
+through it. Rows R1 to R10 come from that review, rows S1 to S4 from a
+second reading of the plan against the interface, and row S5 from the
+review of the intake change of run r19. Every fix is part of the
 Smolikas-RCS design specification. The test names are those of the
 self-checking testbench. Every bench run named below passed in runs r13, r14 and r15, in
 the bench check of both levels' sign-off on the RTL and in its gatesim check
@@ -46,18 +47,22 @@ fix and the test or run that covers it.
        the overflow tail while the list is not empty or a refill is pending.
      - bench run test=window (run r13), 9 to 16 reads per die with more
        arrivals 0 to 15 cycles after each of the die's done events, around
-       its next issue and refill; test overflow_full (run r18), every die of
-       every channel filled and issuing first, its next read timed to join
-       the full overflow list before the refill launches
+       its next issue and refill; test overflow_full (run r19), every die of
+       every channel filled, issued in a single turn found from the pins
+       while writes hold its refill back, and its next read joined to the
+       full overflow list before the refill launches, at both bank cycles of
+       the turn
    * - R3
      - A burst of 128 descriptors to one channel overflowed a two-entry write
        buffer in the second 4-cycle frame.
      - serious
      - The buffer is removed. The write is launched in the cycle after
-       arrival, and the issue read waits one cycle. Intake spaces a
-       channel's writes so that the delayed issue read and the refill reads
-       find bank cycles: a burst into one channel is taken at three reads in
-       four cycles, or two while the channel issues from deep dies.
+       arrival, and the issue read waits one cycle. While a channel's
+       ``chan_ready`` is high, intake spaces its writes so that the delayed
+       issue read and the refill reads find bank cycles: a burst into one
+       channel is taken at three reads in four cycles, or two while the
+       channel issues from deep dies. A burst into a channel whose
+       ``chan_ready`` is low is taken at one read per cycle (row S5).
      - bench run test=window (run r17), 128 reads into one channel accepted
        in 237 cycles with every four-cycle window at its bound and
        descriptors every 4 cycles, a held burst of 48 reads at three in
@@ -173,3 +178,19 @@ fix and the test or run that covers it.
        bank, and expects exactly those fail bits, each set just after the
        first march read that can see it, for the shorts a read of the
        alternating pass
+   * - S5
+     - With chan_ready low on one channel, a burst of 48 reads into it was
+       taken in 63 cycles, although that channel issues nothing and its
+       bank serves no issue or refill read.
+     - serious
+     - Intake keeps bank cycles for a channel only while its partition
+       reports the channel's sampled ``chan_ready`` high. Writes admitted
+       before a rise that fill both bank cycles of a later turn make intake
+       raise ``disp_turn_full``, and the selector passes over that turn, so
+       an issue read still waits behind one write at most. A write buffer
+       that would confine the spacing to the turns that issue does not fit
+       the partition's outline target (record r19, section 2).
+     - bench runs test=idle_channel_burst and test=ready_rise (run r19):
+       48 reads in 48 cycles on four channels at every frame place, also
+       right after the channel issued from deep dies; 76 full turns passed
+       over and every other turn with a servable die taken

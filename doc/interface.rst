@@ -270,9 +270,9 @@ cycle, a done event waits at most 8 cycles for ``chan_done_ready``.
 The table states the outcome wherever two requests can meet on one address or
 resource.
 
-==============================================  ============================================================
+=============================================== ============================================================
 Case                                            Outcome
-==============================================  ============================================================
+=============================================== ============================================================
 same slot map bucket in consecutive cycles      the later descriptor sees the earlier one's allocation
 same key tag while its slot is being allocated  the later descriptor gets the same slot, pin count 2
 all four ways of a bucket hold pinned slots     a way is replaced by round-robin, reads in flight keep their slot
@@ -294,7 +294,7 @@ slot reallocated to a new tag                   retire pulse in the cycle of its
 retire equal to a lane slot register            that register is cleared to no slot
 retire equal to a waiting lane request's slot   once sent, the request leaves its lane register at no slot
 configuration write and read in one packet      not possible, one type per packet
-==============================================  ============================================================
+=============================================== ============================================================
 
 9 Configuration registers
 =========================

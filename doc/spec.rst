@@ -370,8 +370,8 @@ review finding R10. A partition pin leads the top registers on its port
 paths by the partition's boundary latency, the mean clock arrival of the
 partition registers on the ports that the top connects to its own registers
 (``bist_``, ``cfg_``, ``cpl_``, ``credit_``, ``disp_`` and ``retire_``). The
-views of the partition's final database give it as 167.7 ps at SS and
-110.0 ps at FF, 7.9 and 4.4 ps below the mean over all its registers. The
+views of the partition's final database of run r19 give it as 167.1 ps at
+SS and 110.1 ps at FF, 8.9 and 4.9 ps below the mean over all its registers. The
 feed aims 6 ps ahead of that, so that the channel inputs keep their hold at
 FF. The views are written on the SPEF of the final extraction.
 

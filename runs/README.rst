@@ -38,8 +38,9 @@ r16    both        top GDS,       +17.5     0       +4.4     0         0      56
                    release
 r17    both        GDS, top       +17.3     0       -11.7    0         0      57,052      7,927 (cells)
                    fails hold
-r18    rcs_top     ECO, sign-off, +8.0      0       +1.3     0         0      57,785      7,982 (cells)
+r18    rcs_top     ECO, sign-off  +8.0      0       +1.3     0         0      57,785      7,982 (cells)
                    release
+r19    rcs_quad    GDS, sign-off  +69.0     0       +6.5     0         0      42,969      6,128 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -79,6 +80,9 @@ The records below give cause, fix and figures.
 * r18_top_hold.rst (the top's ECO passes with the constraints read after
   the extracted wires, bench tests for the two top survivors, sign-off and
   release runs of both levels at commit 8053ce5; release 1.2)
+* r19_intake_ready.rst (intake spacing only for channels whose chan_ready
+  is high, the full-turn signal, a write buffer weighed against the
+  outline, the partition's port register move, both levels rebuilt)
 
 For r05 to r16 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave

@@ -17,23 +17,23 @@ controller at its west end.
 
 ## Targets and measured results
 
-The figures below come from runs r17 and r18 (runs/r17_issue_path.rst,
-runs/r18_top_hold.rst). In r17 a clone of the repository with an empty
-build folder built both levels from RTL at commit ccd5307 with `make
-quad-final quad-views top-final`. In r18 the same build reran the top's
-ECO passes and final stages at commit 8ec2e30, and both levels were signed
-off at commit 8053ce5. Later commits change only documents and records.
+The figures below come from runs r17, r18 and r19 (runs/r17_issue_path.rst,
+runs/r18_top_hold.rst, runs/r19_intake_ready.rst). Run r19 rebuilt both
+levels from RTL after commit 6b5ef1e changed the intake spacing, and its
+partition is signed off at commit 5cc45d1. The top figures of runs r17 and
+r18 are those of the RTL before that change; the top of r19 is still being
+built (section Status).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +76.6 ps setup at SS, +8.3 ps hold at FF (r17); top +8.0 ps setup at SS, +4.0 ps hold at FF in func and bist, +1.3 ps in shift (the partitions by their views); flat +8.0 ps setup at SS, +4.0 and +1.3 ps hold at FF | r17, r18 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +69.0 ps setup at SS, +6.5 ps hold at FF (r19); top +8.0 ps setup at SS, +4.0 ps hold at FF in func and bist, +1.3 ps in shift (the partitions by their views); flat +8.0 ps setup at SS, +4.0 and +1.3 ps hold at FF (r18) | r18, r19 |
 | Reads returned per 1,000 cycles | at least 950 | 986 | r17, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
-| Intake | one descriptor per cycle | one per cycle into different channels; a burst into one channel three in four cycles, two in four while that channel issues from dies with four or more reads outstanding (specification section 4.4): not met for one channel | r18, bench tests window, bank_stream and frame_limit |
-| Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read and its lane request is not waiting, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5) | r17, bench tests turn_phase and bank_stream |
+| Intake | one descriptor per cycle | one per cycle into different channels, and into one channel while its `chan_ready` is low (48 reads in 48 cycles); a burst into one channel whose `chan_ready` is high three in four cycles, two in four while it issues from dies with four or more reads outstanding (specification section 4.4): not met for such a channel | r19, bench tests idle_channel_burst, ready_rise, window, bank_stream and frame_limit |
+| Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read, its lane request is not waiting and the turn is not full, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5); a full turn, both bank cycles taken by writes admitted while `chan_ready` was low, occurs only in the two turns after `chan_ready` rises (76 passed over in test ready_rise, 893 other turns taken) | r19, bench tests turn_phase, bank_stream and ready_rise |
 | Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r17, bench test=phases |
 | March on all 25 macros | within 6,000 cycles | 5,139 | r17, bench test=bist |
 | Outline | near 2:1, channels at most 12 um | 449.3 x 213.6 um (2.10:1), 8.10 um | r17 |
-| Outline goals | at most 14,300 and 96,500 um2 | 14,239 (partition), 95,953 (top) | r17 |
+| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition, r19), 95,953 (top, r17); the top floorplan of r19 is 451.0 x 213.0 um, 96,078 um2 | r17, r19 |
 | Partition utilization | 53% | 55.1% routed (the floorplan check; sign-off reads 55.5%) | r17 |
 | Scan chain length | at most 400 flops | 349 (partition), 363 (top) | r17 |
 | SLVT share | at most 35% of cells | 22.4% (partition), 21.3% (whole die) | r17 |
@@ -52,32 +52,36 @@ reads (40,000 cells for the partition, 47,000 for the top) follow
 the first synthesis of each level. Specification section 15 gives the sizes
 by unit.
 
-Nor does it take one descriptor per cycle into a single channel. Each
-channel's pending bank has one port, which must also serve the channel's
-issue read in every turn and the refill read that each issue from a deep die
-causes, so intake spaces the writes of one channel.
+Nor does it take one descriptor per cycle into a single channel whose
+`chan_ready` is high. Each channel's pending bank has one port, which must
+also serve the channel's issue read in every turn and the refill read that
+each issue from a deep die causes, so intake spaces the writes of such a
+channel, also in turns that issue nothing. A write buffer in each bank port
+would confine the spacing to the turns that issue, but its four entries per
+port take the partition past its outline target (record r19, section 2).
+The miss stands as the project's own row `intake-one-channel` in
+signoff/pending.
 
 ## Status
 
-Both levels are routed to GDS at 1,111 ps with all 25 macros and signed
-off at commit 8053ce5. The partition `rcs_quad` is the layout of run r17:
-`SIGNOFF PASS` with 28 checks in the run that recorded its figures, +76.6
-ps setup at SS and +8.3 ps hold at FF, with the banks' setup and hold
-checks derated to 55 ps as specification section 6 states. The top
-`rcs_top` is the layout of run r18, whose ECO passes read the constraints
-after the extracted wires: `SIGNOFF PASS` with 29 checks, +8.0 ps setup at
-SS, +4.0 ps hold at FF in func and bist and +1.3 ps in shift, slew at most
-286.8 ps, IR drop 1.21% and 1.14%, and DRC clean.
+The partition `rcs_quad` of the current RTL is the layout of run r19,
+signed off at commit 5cc45d1: `SIGNOFF PASS` with 28 checks, +69.0 ps
+setup at SS and +6.5 ps hold at FF, port skew 37.6 ps at SS against 55.6
+ps. Its scan shift, four-state and macro reset simulations pass.
 
-Every own check passes on r18: the floorplan check, `check_results.py`,
-the scan shift, four-state and macro reset simulations, flat timing, the
-boundary clock check and `make handoff` with its GDS assembly and M7 band
-checks.
+The top `rcs_top` of the current RTL is not signed off at this commit. Its
+build of run r19 had routed the top when this commit was made, and its ECO
+passes and sign-off were still to run. The last signed-off top is the
+layout of run r18 (commit 8053ce5), which holds the RTL before commit
+6b5ef1e: `SIGNOFF PASS` with 29 checks, +8.0 ps setup at SS, +4.0 ps hold
+at FF in func and bist and +1.3 ps in shift. Flat timing, the boundary
+clock check, `check_results.py` and `make handoff` were last run on r18. The integration notes (doc/integration.rst) describe the layouts of runs
+r17 and r18 and do not list the partition's two new ports.
 
 ## Releases
 
 Release 1.2 (commit 8053ce5, runs r17 and r18, runs/r18_top_hold.rst) is
-the current release. `signoff run --release` passed at both levels on that
+the current release. No release is declared on run r19. `signoff run --release` passed at both levels on that
 commit (`SIGNOFF PASS rcs_quad: 29 passed`, `SIGNOFF PASS rcs_top: 30
 passed`). Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit 34fa0d9,
 run r15) carry the issue path faults that run r17 repairs and hold macro
@@ -85,8 +89,11 @@ inputs to 50 ps of setup and hold.
 
 Open items:
 
-* A burst into one channel is taken at three or two reads in four cycles
-  (above), a miss against the requirements' intake rate.
+* A burst into one channel whose `chan_ready` is high is taken at three or
+  two reads in four cycles, also in turns that issue nothing (above), a
+  miss against the requirements' intake rate (`intake-one-channel` in
+  signoff/pending). After `chan_ready` rises, the selector passes over up
+  to two full turns of the channel.
 * Hold at FF in shift mode is met by 1.3 ps, and u_quad3's clock skew at
   FF is +14.7 ps against a bound of 15 ps.
 * The top's clock tree and global route stages read the SDC before their
@@ -122,7 +129,10 @@ cells. Commits b956cc9, 88b938b and ccd5307 repair the issue path, for the
 reasons written in them and in record r17: the top's intake spaces each
 channel's bank writes, and the partition's selector keeps the turn of a read
 delayed by a write, takes the lane grant from a register, and returns a
-waiting credit first.
+waiting credit first. Commit 6b5ef1e limits that spacing to channels whose
+`chan_ready` is high and adds the full-turn signal between intake and the
+partitions (`disp_chan_ready`, `disp_turn_full`), for the reason written in
+it and in record r19.
 
 ## Tools
 
@@ -171,9 +181,9 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r17 and r18) |
 | `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r18): latency 4 to 7 cycles, march 5,139 cycles, 1.956% per rail |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition r17, top r18) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition r17, top r18) |
-| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (partition r17, top r18) |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition r19, top r18) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition r19, top r18) |
+| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (partition r19, top r18) |
 | `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r18): +8.0 ps setup at SS; hold at FF +4.0 ps in func and bist, +1.3 ps in shift. Failed run r17 (-8.6 ps hold) |
 | `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r18): skew +6.1, -0.1, +2.8 and +14.7 ps at FF, -1.2, -3.5, -0.4 and +9.7 ps at SS. Failed run r13 (+37.6 ps) |
 | `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r18): 12,144,659 shapes in both. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
