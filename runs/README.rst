@@ -41,6 +41,7 @@ r17    both        GDS, top       +17.3     0       -11.7    0         0      57
 r18    rcs_top     ECO, sign-off  +8.0      0       +1.3     0         0      57,785      7,982 (cells)
                    release
 r19    rcs_quad    GDS, sign-off  +69.0     0       +6.5     0         0      42,969      6,128 (cells)
+r19    rcs_top     GDS, sign-off  +11.9     0       +5.1     0         0      58,936      8,080 (cells)
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -90,4 +91,5 @@ the partitions out. The r15 and r16 rows give the top's figures; the partition i
 of r05. The r17 row gives the top's figures (hold the worst of every mode
 and corner, in shift mode at FF); the partition of r17 has +76.6 ps setup
 and +8.3 ps hold. The r18 row gives the top's figures in the same way, on the
-partition of r17.
+partition of r17. The two r19 rows give each level's figures on the
+rebuilt layouts.

@@ -99,7 +99,24 @@ partition views. Then, on that build:
   the same figures into runs/signoff.csv;
 * ``make -k scan-sim-quad reset-sim-quad macro-reset-quad``;
 * ``.ci/run`` in a fresh clone at 3b20612 with an empty HOME (15.8
-  minutes, passed).
+  minutes, passed), and again at 16cceea (11.8 minutes, passed);
+* after the top's final stage (20:43), at commit 16cceea, ``signoff run
+  signoff/rcs_top.toml -j 6 --record`` and the own checks.
+
+The own checks were first started as three make runs at once (``make
+flat-timing``, ``make -k check-final-floorplan boundary-clock scan-sim-top
+reset-sim-top macro-reset-top`` and ``make handoff``). They raced on the
+partition's content stamps, whose temporary file each of them writes, so
+make took the partition's synthesis stamp as changed and began to rebuild
+the partition from synthesis. The runs were stopped at 20:53, the top's
+sign-off with them, which was started again. The partition's final
+database, netlist, SPEF, views and sign-off report were not rewritten (file
+times 17:21 to 17:29); its stages from synthesis to the clock tree were
+rewritten, and its clock tree repair database was removed, so a make in
+that folder now rebuilds the partition. The own checks then ran by their
+scripts directly, with the arguments of the Makefile's recipes, after the
+top's extraction (``flow/common/extract.tcl``). ``make handoff`` and
+``make handoff-doc`` were not run on r19.
 
 5 Results
 =========
@@ -170,8 +187,75 @@ Its die is 451.008 x 213.030 um (96,078 um2, against the goal of 96,500),
 with channels of 7.992 um. The clock tree repair ended at +0.55 ps setup
 and +9.9 ps hold on estimated wires with 2,232 hold buffers, 450 of them at
 an SRAM or partition input (1,293 and 0 in r17). Global routing had no
-overflow (+4.4 ps setup, +7.8 ps hold). The detailed route, the ECO passes
-and the top's sign-off follow in section 5.4.
+overflow (+4.4 ps setup, +7.8 ps hold).
+
+5.4 Top ECO and sign-off
+------------------------
+
+On the routed database's extraction the slew pass read -19.4 ps of setup,
+on the admission path into ``u_intake``. It gave 29 drivers a buffer, moved
+24 registers to a nearer clock leaf, and its setup repair resized 3 cells
+and swapped one pin pair (+10.5 ps). The hold pass found one endpoint under
+its margin and inserted one hold buffer (+5.1 ps). Both router sessions
+ended with 0 violations, and the router did not stop with DRT-1231.
+
+.. code-block:: text
+
+    signoff run signoff/rcs_top.toml -j 6 --record
+        slack setup/func/SS: 0.011932 ns, host_cpl_ready to u_reorder/out_count_q[1]
+        slack hold/func/FF: 0.005062 ns, u_reorder/g_bank[5].u_bank/read_data[14] to read_data[12]/SI
+        electrical slew/func/SS: 0 pins over; worst u_intake/credit_die_q[9]/SI 0.2855 ns (at most 0.32)
+        ir drop/VDD: 1.2129 % (at most 1.5); drop/VSS: 1.2264 %
+        drc: 0 cells differ between the GDS and the database; ran 258 rules
+        goals die_area_um2: 96078 (at most 96500)
+        mutants all: 29 of 30 caught; control: 20 of 20
+    SIGNOFF PASS rcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The hold figure is the same in every mode at FF. The table compares the top
+with run r18.
+
+==========================  =============  =============
+Figure                      r18            r19
+==========================  =============  =============
+setup at SS                 +8.0 ps        +11.9 ps
+hold at FF                  +1.3 ps        +5.1 ps
+worst slew                  286.8 ps       285.5 ps
+synthesized cells           52,182         52,448
+cell area                   7,982 um2      8,080 um2
+die                         95,953 um2     96,078 um2
+power (bench workload)      240.0 mW       239.9 mW
+IR drop VDD / VSS (%)       1.21 / 1.14    1.21 / 1.23
+==========================  =============  =============
+
+5.5 Own checks
+--------------
+
+========================================  ====================================================
+Check                                     Result
+========================================  ====================================================
+flat_timing.py                            FLAT TIMING PASS: setup at SS +11.9 ps (func, bist),
+                                          hold at FF +5.1 ps in every mode
+check_floorplan.py, both final databases  PASS: utilization 55.1%, chains of at most 349 and
+                                          364 flops, SLVT 21.8% (partition) and 20.8% (whole
+                                          die), channels 7.99 um
+boundary_clock.py                         BOUNDARY CLOCK FAIL: skew at FF -12.0 to +2.2 ps and
+                                          at SS -27.4 to -15.7 ps pass; the transition at
+                                          ``u_quad3/clk`` is 18.05 ps at SS against 18 ps
+scan_shift_sim.py (both levels)           SCAN SHIFT PASS
+four_state_sim.py (both levels)           FOUR STATE PASS
+macro_reset_sim.py (both levels)          MACRO RESET PASS
+check_results.py                          RESULTS PASS: issue latency 4 to 7 cycles, march
+                                          5,139 cycles, IR 1.957% per rail over both levels
+make handoff                              not run on r19
+========================================  ====================================================
+
+The boundary clock miss lies in the top's clock feed to ``u_quad3``: its pin
+sees 0.05 ps more transition at SS than the 18 ps that the partition's
+views were written with, so the views' clock-to-output and setup arcs of
+that copy are a fraction of a picosecond optimistic. Flat timing, which
+times the partitions' netlists on their own extraction with the real clock
+transition, passes with +11.9 ps. The miss is listed, not repaired: a
+repair needs a stronger feed driver in the top's ECO and sign-off again.
 
 6 Bench
 =======
@@ -247,3 +331,12 @@ argued in record r13. The bench's runs take 46 s in all, against 32 s.
 * The port register move acts on the placed estimate. The routed partition
   met the port skew by 18 ps, and the move is not checked again after
   routing other than by sign-off.
+* The boundary clock check fails on ``u_quad3/clk`` by 0.05 ps of
+  transition at SS (section 5.5).
+* ``make handoff`` and ``make handoff-doc`` were not run on r19, so the
+  hand-off views and the integration notes are of runs r17 and r18, and the
+  notes do not list ``disp_chan_ready`` and ``disp_turn_full``.
+* No release runs were made on r19.
+* Three make runs started at once in one build folder race on the
+  partition's content stamps (section 4); the Makefile does not guard
+  against it.

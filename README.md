@@ -9,39 +9,39 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-<img src="runs/rcs_top_routed.png" alt="Routed top level, run r18" width="480">
+<img src="runs/rcs_top_routed.png" alt="Routed top level, run r19" width="480">
 
-The routed top of run r18: the four partitions in a row along the south,
+The routed top of run r19: the four partitions in a row along the south,
 the north strip with the slot map and reorder SRAMs, and the BIST
 controller at its west end.
 
 ## Targets and measured results
 
-The figures below come from runs r17, r18 and r19 (runs/r17_issue_path.rst,
-runs/r18_top_hold.rst, runs/r19_intake_ready.rst). Run r19 rebuilt both
-levels from RTL after commit 6b5ef1e changed the intake spacing, and its
-partition is signed off at commit 5cc45d1. The top figures of runs r17 and
-r18 are those of the RTL before that change; the top of r19 is still being
-built (section Status).
+The figures below come from run r19 (runs/r19_intake_ready.rst), which
+rebuilt both levels from RTL after commit 6b5ef1e changed the intake
+spacing: the partition at commit 8968b0c with `make quad-final quad-views`,
+the top at commit a7c195e with `make top-synth top-final`. The partition was
+signed off at commit 5cc45d1 and the top at commit 16cceea; the commits in
+between change only the bench and documents.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +69.0 ps setup at SS, +6.5 ps hold at FF (r19); top +8.0 ps setup at SS, +4.0 ps hold at FF in func and bist, +1.3 ps in shift (the partitions by their views); flat +8.0 ps setup at SS, +4.0 and +1.3 ps hold at FF (r18) | r18, r19 |
-| Reads returned per 1,000 cycles | at least 950 | 986 | r17, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +69.0 ps setup at SS, +6.5 ps hold at FF; top +11.9 ps setup at SS, +5.1 ps hold at FF in every mode (the partitions by their views); flat +11.9 ps setup at SS, +5.1 ps hold at FF | r19 |
+| Reads returned per 1,000 cycles | at least 950 | 986 | r19, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
 | Intake | one descriptor per cycle | one per cycle into different channels, and into one channel while its `chan_ready` is low (48 reads in 48 cycles); a burst into one channel whose `chan_ready` is high three in four cycles, two in four while it issues from dies with four or more reads outstanding (specification section 4.4): not met for such a channel | r19, bench tests idle_channel_burst, ready_rise, window, bank_stream and frame_limit |
 | Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read, its lane request is not waiting and the turn is not full, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5); a full turn, both bank cycles taken by writes admitted while `chan_ready` was low, occurs only in the two turns after `chan_ready` rises (76 passed over in test ready_rise, 893 other turns taken) | r19, bench tests turn_phase, bank_stream and ready_rise |
-| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r17, bench test=phases |
-| March on all 25 macros | within 6,000 cycles | 5,139 | r17, bench test=bist |
-| Outline | near 2:1, channels at most 12 um | 449.3 x 213.6 um (2.10:1), 8.10 um | r17 |
-| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition, r19), 95,953 (top, r17); the top floorplan of r19 is 451.0 x 213.0 um, 96,078 um2 | r17, r19 |
-| Partition utilization | 53% | 55.1% routed (the floorplan check; sign-off reads 55.5%) | r17 |
-| Scan chain length | at most 400 flops | 349 (partition), 363 (top) | r17 |
-| SLVT share | at most 35% of cells | 22.4% (partition), 21.3% (whole die) | r17 |
-| Partition IR drop | at most 1.0% | 0.744% | r17 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.14% (VSS) | r18 |
-| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,428 and 52,182 synthesized, 213,894 in all: not met | r17 |
-| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,581 and 47,953 without buffers and ties | r17 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r17, r18 |
+| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r19, bench test=phases |
+| March on all 25 macros | within 6,000 cycles | 5,139 | r19, bench test=bist |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r19 |
+| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r19 |
+| Partition utilization | 53% | 55.1% routed (the floorplan check; sign-off reads 55.5%) | r19 |
+| Scan chain length | at most 400 flops | 349 (partition), 364 (top) | r19 |
+| SLVT share | at most 35% of cells | 21.8% (partition), 20.8% (whole die) | r19 |
+| Partition IR drop | at most 1.0% | 0.744% (VDD), 0.730% (VSS) | r19 |
+| Top IR drop | at most 1.5% | 1.21% (VDD), 1.23% (VSS) | r19 |
+| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,510 and 52,448 synthesized, 214,488 in all: not met | r19 |
+| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,663 and 48,315 without buffers and ties | r19 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r19 |
 
 The design does not meet the requirements' cell estimate. The partition stays
 above its estimate even at the smallest legal window depth (W = 4), the
@@ -64,28 +64,34 @@ signoff/pending.
 
 ## Status
 
-The partition `rcs_quad` of the current RTL is the layout of run r19,
-signed off at commit 5cc45d1: `SIGNOFF PASS` with 28 checks, +69.0 ps
-setup at SS and +6.5 ps hold at FF, port skew 37.6 ps at SS against 55.6
-ps. Its scan shift, four-state and macro reset simulations pass.
+Both levels of the current RTL are routed to GDS at 1,111 ps with all 25
+macros and signed off (run r19). The partition `rcs_quad` passed at commit
+5cc45d1: `SIGNOFF PASS` with 28 checks, +69.0 ps setup at SS and +6.5 ps
+hold at FF, with the banks' setup and hold checks derated to 55 ps as
+specification section 6 states, and port skew 37.6 ps against 55.6 ps. The
+top `rcs_top` passed at commit 16cceea: `SIGNOFF PASS` with 29 checks, +11.9
+ps setup at SS, +5.1 ps hold at FF in every mode, slew at most 285.5 ps, IR
+drop 1.21% and 1.23%, and DRC clean.
 
-The top `rcs_top` of the current RTL is not signed off at this commit. Its
-build of run r19 had routed the top when this commit was made, and its ECO
-passes and sign-off were still to run. The last signed-off top is the
-layout of run r18 (commit 8053ce5), which holds the RTL before commit
-6b5ef1e: `SIGNOFF PASS` with 29 checks, +8.0 ps setup at SS, +4.0 ps hold
-at FF in func and bist and +1.3 ps in shift. Flat timing, the boundary
-clock check, `check_results.py` and `make handoff` were last run on r18. The integration notes (doc/integration.rst) describe the layouts of runs
-r17 and r18 and do not list the partition's two new ports.
+The own checks on r19: the floorplan check, `check_results.py`, the scan
+shift, four-state and macro reset simulations of both levels and flat timing
+pass. The boundary clock check fails by 0.05 ps: the transition at
+`u_quad3/clk` is 18.05 ps at SS, where the partition's views were written
+with 18 ps (record r19, section 5.5). `make handoff` and `make handoff-doc`
+were not run on r19, so the integration notes (doc/integration.rst) still
+describe the layouts of runs r17 and r18 and do not list the partition's two
+new ports.
 
 ## Releases
 
 Release 1.2 (commit 8053ce5, runs r17 and r18, runs/r18_top_hold.rst) is
-the current release. No release is declared on run r19. `signoff run --release` passed at both levels on that
+the current release. `signoff run --release` passed at both levels on that
 commit (`SIGNOFF PASS rcs_quad: 29 passed`, `SIGNOFF PASS rcs_top: 30
-passed`). Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit 34fa0d9,
-run r15) carry the issue path faults that run r17 repairs and hold macro
-inputs to 50 ps of setup and hold.
+passed`). It spaces every channel's bank writes, also those of a channel
+whose `chan_ready` is low. No release is declared on run r19: its release
+runs were not made. Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit
+34fa0d9, run r15) carry the issue path faults that run r17 repairs and hold
+macro inputs to 50 ps of setup and hold.
 
 Open items:
 
@@ -94,8 +100,12 @@ Open items:
   miss against the requirements' intake rate (`intake-one-channel` in
   signoff/pending). After `chan_ready` rises, the selector passes over up
   to two full turns of the channel.
-* Hold at FF in shift mode is met by 1.3 ps, and u_quad3's clock skew at
-  FF is +14.7 ps against a bound of 15 ps.
+* The boundary clock check fails on r19: the transition at `u_quad3/clk`
+  is 18.05 ps at SS against the 18 ps of the partition's views. Flat
+  timing, which times the partitions with their real clock transitions,
+  passes.
+* The integration notes and the hand-off views were not regenerated on r19
+  (`make handoff`, `make handoff-doc`).
 * The top's clock tree and global route stages read the SDC before their
   wire estimates, so their hold repair at the partition inputs rests on a
   reference register chosen without wires; the ECO's hold pass repairs
@@ -103,7 +113,7 @@ Open items:
 * The ECO router's DRT-1231 stop of runs r10 and r11 is not traced to a
   cause in those layouts, whose databases were not kept. The router's
   source and the pin's shapes give its likeliest form (record r16, section
-  7). It has not recurred in r12 to r18, and the handling that moves an
+  7). It has not recurred in r12 to r19, and the handling that moves an
   unchanged cell stays as a guard (`eco-drt-1231` in signoff/pending, a
   row of the project's own that names no check).
 * Under traffic, a four-state simulation of the top's netlist shows control
@@ -115,8 +125,8 @@ Open items:
 * Two mutants survive, argued in record r13: one equivalent at the ports
   (partition), one that needs `mbist_mode` to change outside reset (top).
 * The requirements' cell estimate is not met (above).
-* The bench's weaknesses found in r17 and r18 (record r17, section 6, and
-  record r18, section 7).
+* The bench's weaknesses found in r17 to r19 (record r17, section 6,
+  record r18, section 7, and record r19, section 7).
 
 ## RTL freeze
 
@@ -179,13 +189,13 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (runs r17 and r18) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r18): latency 4 to 7 cycles, march 5,139 cycles, 1.956% per rail |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (partition r19, top r18) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (partition r19, top r18) |
-| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (partition r19, top r18) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r18): +8.0 ps setup at SS; hold at FF +4.0 ps in func and bist, +1.3 ps in shift. Failed run r17 (-8.6 ps hold) |
-| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | PASS (run r18): skew +6.1, -0.1, +2.8 and +14.7 ps at FF, -1.2, -3.5, -0.4 and +9.7 ps at SS. Failed run r13 (+37.6 ps) |
-| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r18): 12,144,659 shapes in both. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
-| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r18): 4,977 M7 shapes, none in a band |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r19) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r19): latency 4 to 7 cycles, march 5,139 cycles, 1.957% per rail |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r19) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r19) |
+| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (run r19) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r19): +11.9 ps setup at SS, +5.1 ps hold at FF in every mode. Failed run r17 (-8.6 ps hold) |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | FAIL (run r19): skew +2.2, -9.7, -12.0 and +2.2 ps at FF and -17.0, -25.7, -27.4 and -15.7 ps at SS pass, but the transition at `u_quad3/clk` is 18.05 ps at SS against 18 ps. Passed run r18; failed run r13 (+37.6 ps) |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r18; not run on r19): 12,144,659 shapes in both. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r18; not run on r19): 4,977 M7 shapes, none in a band |
 | `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r17 statistics) |
