@@ -200,6 +200,7 @@ module rcs_quad
 
   logic [CHANNELS-1:0] credit_pending;
   logic [CHANNELS-1:0] lane_grant;
+  logic [CHANNELS-1:0] lane_stall_next;
 
   rcs_quad_selector u_selector (
     .clk             (clk),
@@ -207,6 +208,7 @@ module rcs_quad
     .chan_ready      (chan_ready),
     .turn_full       (turn_full_q),
     .ready_seen      (disp_chan_ready),
+    .stall_next      (lane_stall_next),
     .credit_pending  (credit_pending),
     .lane_grant      (lane_grant),
     .die_eligible    (die_eligible),
@@ -293,6 +295,7 @@ module rcs_quad
     .desc_next       (desc_next),
     .desc_lane_next  (desc_lane_next),
     .grant_ahead     (lane_grant),
+    .stall_next      (lane_stall_next),
     .retire_valid    (retire_valid),
     .retire_slot     (retire_slot),
     .lane_slot_valid (lane_slot_valid),

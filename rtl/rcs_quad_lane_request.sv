@@ -14,6 +14,7 @@ module rcs_quad_lane_request
   input  logic [CHANNELS-1:0]                             desc_next,
   input  logic [CHANNELS-1:0]                             desc_lane_next,
   output logic [CHANNELS-1:0]                             grant_ahead,
+  output logic [CHANNELS-1:0]                             stall_next,
 
   input  logic                                            retire_valid,
   input  logic [SLOT_BITS-1:0]                            retire_slot,
@@ -100,6 +101,14 @@ module rcs_quad_lane_request
       for (int c = 0; c < CHANNELS; c++) begin
         hold_valid[c] <= next_hold_valid[c];
       end
+    end
+  end
+
+  // A request held in the next cycle while its lane's sampled lane_ready is
+  // low then: the channel can't be selected until that lane is ready again
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      stall_next[c] = next_hold_valid[c] && !lane_ready[source_lane[c]];
     end
   end
 

@@ -11,6 +11,7 @@ module rcs_quad_selector
   input  logic [CHANNELS-1:0]                                 chan_ready,
   input  logic                                                turn_full,
   output logic [CHANNELS-1:0]                                 ready_seen,
+  input  logic [CHANNELS-1:0]                                 stall_next,
   input  logic [CHANNELS-1:0]                                 credit_pending,
   input  logic [CHANNELS-1:0]                                 lane_grant,
 
@@ -32,20 +33,22 @@ module rcs_quad_selector
   // Ready port register and rotation
   // ==========================================================================
 
-  logic [CHANNELS-1:0]     ready_q;
+  // ready_seen tells intake which channels can be selected: the sampled
+  // chan_ready is high and no lane request of the channel waits on a lane
+  // whose sampled lane_ready is low. Such a request keeps its channel busy
+  // without a grant, so the turn may test ready_seen in place of the sampled
+  // chan_ready alone.
   logic [CHANNEL_BITS-1:0] phase;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q <= '0;
-      phase   <= '0;
+      ready_seen <= '0;
+      phase      <= '0;
     end else begin
-      ready_q <= chan_ready;
-      phase   <= phase + 1'b1;
+      ready_seen <= chan_ready & ~stall_next;
+      phase      <= phase + 1'b1;
     end
   end
-
-  assign ready_seen = ready_q;
 
   // ==========================================================================
   // Choice between dies, one cycle ahead of the turn
@@ -94,7 +97,7 @@ module rcs_quad_selector
     // be sent in the turn itself, when a bank write delayed that read by one
     // cycle, and the turn is then taken. The grant comes from a register. A
     // turn whose two bank cycles both carry writes is passed over.
-    assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_q[c]
+    assign select[c] = (phase == CHANNEL_BITS'(c)) && choice_valid[c] && ready_seen[c]
                     && (!channel_busy[c] || lane_grant[c]) && !credit_pending[c]
                     && !turn_full;
 
