@@ -62,7 +62,7 @@
       "+test=reset",
       "+test=stress +seed=2",
       "+test=aging",
-      "+test=config,idle_channel_burst,ready_rise",
+      "+test=config,idle_channel_burst,ready_rise,lane_wait_burst",
       "+test=bist",
       "+test=order",
       "+test=bist_short +short_macro=g_bank[0].u_bank. +short_addr=77 +short_bit=17 +short_expect=0,4,8,12,17 +fault_macro=u_quad2.g_bank[1]. +fault_addr=101 +fault_bit=43 +fault_value=0 +fault_expect=9"

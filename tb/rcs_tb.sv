@@ -326,10 +326,13 @@ module rcs_tb;
   int unsigned  rise_turn;
   int unsigned  rise_first;
   int unsigned  rise_at;
+  bit           rise_own_rule;
+  string        rise_signal;
   int unsigned  rise_start;
   bit           rise_desc [$];
   bit           rise_ready [$];
   bit           rise_lanes [$];
+  bit           rise_own [$];
   bit           rise_eligible [$];
   int unsigned  rise_writes [$];
   int unsigned  rise_slip;
@@ -1672,33 +1675,37 @@ module rcs_tb;
   endfunction
 
   function automatic void step_rise();
-    bit lanes;
+    bit others;
     if (!rise_log_on) begin
       return;
     end
-    lanes = lane_ready[(rise_channel / 4) * 2 +: 2] == 2'b11;
+    others = 1;
     for (int c = (rise_channel / 4) * 4; c < (rise_channel / 4) * 4 + 4; c++) begin
       if (c != rise_channel && (channel_work[c] != 0 || lane_wait[c])) begin
-        lanes = 0;
+        others = 0;
       end
     end
     rise_desc.push_back(chan_desc_valid[rise_channel]);
     rise_ready.push_back(chan_ready[rise_channel]);
-    rise_lanes.push_back(lanes);
+    rise_lanes.push_back(others && lane_ready[(rise_channel / 4) * 2 +: 2] == 2'b11);
+    rise_own.push_back(others && !lane_wait[rise_channel]);
     rise_eligible.push_back(rise_die_ready(rise_channel, cycle));
   endfunction
 
   // Turns of the rise channel against the writes of the burst. Reads
   // accepted up to rise_at were admitted by rise_at + 1, while intake saw
-  // chan_ready low, and the trial gives their write cycles in rise_writes.
+  // rise_signal low, and the trial gives their write cycles in rise_writes.
   // Later reads are admitted from rise_at + 2 on and written from
   // rise_at + 8 on, so every write up to rise_at + 7 is known. A turn whose
   // two bank cycles both carry such writes is full and must be passed over.
   // Every other turn from the rise on must be taken while chan_ready was
   // high in the cycle before it, a die can surely be served and no lane
-  // request of another channel of the partition can be in the way. A taken
-  // turn's descriptor follows 3 cycles after it, or 4 when a write takes
-  // the turn.
+  // request of another channel of the partition can be in the way. The
+  // partition's lanes must also be ready in the 8 cycles up to the turn.
+  // With rise_own_rule set, the lanes are not looked at, and the channel's
+  // own last lane request must instead be on the pins by the cycle after
+  // the turn. A taken turn's descriptor follows 3 cycles after it, or 4
+  // when a write takes the turn.
   function automatic void check_rise_turns(string label);
     int unsigned last;
     int unsigned full;
@@ -1740,8 +1747,12 @@ module rcs_tb;
       early   = rise_desc[i + 3];
       late    = rise_desc[i + 4];
       lanes   = 1;
-      for (int unsigned j = i < 8 ? 0 : i - 8; j <= i; j++) begin
-        lanes = lanes && rise_lanes[j];
+      if (rise_own_rule) begin
+        lanes = rise_own[i + 1];
+      end else begin
+        for (int unsigned j = i < 8 ? 0 : i - 8; j <= i; j++) begin
+          lanes = lanes && rise_lanes[j];
+        end
       end
 
       if (is_full) begin
@@ -1751,15 +1762,15 @@ module rcs_tb;
           rise_full_eligible = rise_full_eligible + 1;
         end
         if (early || late) begin
-          fail($sformatf("%s: channel %0d issued in its turn in cycle %0d (descriptor in cycle %0d), whose two bank cycles carry writes of reads admitted while intake saw chan_ready low",
-                         label, rise_channel, t, early ? t + 3 : t + 4));
+          fail($sformatf("%s: channel %0d issued in its turn in cycle %0d (descriptor in cycle %0d), whose two bank cycles carry writes of reads admitted while intake saw %s low",
+                         label, rise_channel, t, early ? t + 3 : t + 4, rise_signal));
         end
       end else if (rise_ready[i - 1] && lanes && rise_eligible[i]) begin
         checked    = checked + 1;
         rise_taken = rise_taken + 1;
         if (!early && !late) begin
-          fail($sformatf("%s: channel %0d passed over its turn in cycle %0d, which is not full (chan_ready rose in cycle %0d), while a die held a read in its window",
-                         label, rise_channel, t, rise_at));
+          fail($sformatf("%s: channel %0d passed over its turn in cycle %0d, which is not full (%s rose in cycle %0d), while a die held a read in its window",
+                         label, rise_channel, t, rise_signal, rise_at));
         end
       end
 
@@ -1776,8 +1787,8 @@ module rcs_tb;
         rise_delayed = rise_delayed + 1;
       end
     end
-    $display("%s: chan_ready of channel %0d rose in cycle %0d, %0d cycles after the burst began, turn in cycles 4n+%0d; %0d full turns passed over, %0d other turns checked as taken",
-             label, rise_channel, rise_at, rise_at - rise_first, rise_turn, full, checked);
+    $display("%s: %s rose in cycle %0d, %0d cycles after the burst began, channel %0d turn in cycles 4n+%0d; %0d full turns passed over, %0d other turns checked as taken",
+             label, rise_signal, rise_at, rise_at - rise_first, rise_channel, rise_turn, full, checked);
   endfunction
 
   always @(negedge core_clk) begin
@@ -3450,14 +3461,17 @@ module rcs_tb;
     for (int k = 0; k < int'(opening); k++) begin
       send_read((k + 7) % 15, tags[(k + 1) % 4], channel, (k + channel) % 8);
     end
-    rise_channel = channel;
-    rise_turn    = turn;
-    rise_first   = cycle;
-    rise_start   = cycle;
-    rise_at      = cycle + lead;
+    rise_channel  = channel;
+    rise_turn     = turn;
+    rise_first    = cycle;
+    rise_start    = cycle;
+    rise_at       = cycle + lead;
+    rise_signal   = $sformatf("chan_ready of channel %0d", channel);
+    rise_own_rule = 0;
     rise_desc.delete();
     rise_ready.delete();
     rise_lanes.delete();
+    rise_own.delete();
     rise_eligible.delete();
     rise_log_on = 1;
     wait_cycles(lead);
@@ -3549,14 +3563,17 @@ module rcs_tb;
     for (int k = 0; k < int'(EDGE_READS); k++) begin
       send_read((k + 9) % 15, tags[(k + 3) % 4], channel, (k + 5) % 8);
     end
-    rise_channel = channel;
-    rise_turn    = turn;
-    rise_first   = cycle;
-    rise_start   = cycle;
-    rise_at      = cycle + 14;
+    rise_channel  = channel;
+    rise_turn     = turn;
+    rise_first    = cycle;
+    rise_start    = cycle;
+    rise_at       = cycle + 14;
+    rise_signal   = $sformatf("chan_ready of channel %0d", channel);
+    rise_own_rule = 0;
     rise_desc.delete();
     rise_ready.delete();
     rise_lanes.delete();
+    rise_own.delete();
     rise_eligible.delete();
     rise_log_on = 1;
     wait_cycles(2);
@@ -3657,6 +3674,251 @@ module rcs_tb;
     end
     if (rise_taken < 64) begin
       fail($sformatf("ready rise: only %0d turns checked as taken", rise_taken));
+    end
+  endtask
+
+  // Burst into a channel whose lane request waits on a lane whose
+  // lane_ready is low, while its chan_ready stays high. Eight reads, one per
+  // die, go in first, and the channel issues one of them and then nothing
+  // while that request waits. Intake must take the burst one read a cycle,
+  // as for a channel whose chan_ready is low. The first write lands in
+  // cycle place of the channel's frame. LANE_AFTER raises the lanes
+  // rise_after + 1 cycles after the last accept, while the last writes are
+  // still to come. LANE_INSIDE raises them rise_after cycles after the first
+  // accept, and the rest of the burst then follows the spacing rules.
+  // LANE_PULSE does the same, but the lane that the request names falls
+  // again after one cycle, so that the waiting request is sent and a later
+  // one may wait again. With one_lane set, the other lane rises as soon as
+  // the request waits, so that only the named lane holds the channel.
+  localparam int unsigned LANE_AFTER  = 0;
+  localparam int unsigned LANE_INSIDE = 1;
+  localparam int unsigned LANE_PULSE  = 2;
+
+  task automatic lane_wait_trial(string label, int unsigned channel, int unsigned place, int unsigned kind,
+                                 int unsigned rise_after, bit one_lane, logic [15:0] tags [4]);
+    int unsigned first_lane;
+    int unsigned start;
+    int unsigned first_desc;
+    int unsigned request_lane;
+    int unsigned first;
+    int unsigned span;
+    int unsigned done_before;
+    int unsigned drops_before;
+    bit          one_a_cycle;
+    wait_quiet();
+    first_lane   = (channel / 4) * 2;
+    done_before  = done_total;
+    drops_before = drop_total;
+    lane_force_low[first_lane]     = 1;
+    lane_force_low[first_lane + 1] = 1;
+    wait_cycles(4);
+
+    // One read issued, its lane request held
+    start = cycle;
+    for (int d = 0; d < 8; d++) begin
+      send_read((d + 1) % 15, tags[d % 4], channel, d);
+    end
+    while (!(last_desc_seen[channel] && last_desc_cycle[channel] >= start) && cycle - start < 80) begin
+      tick();
+    end
+    if (!last_desc_seen[channel] || last_desc_cycle[channel] < start) begin
+      fail($sformatf("%s: no descriptor on channel %0d within 80 cycles of eight reads", label, channel));
+      finish_run();
+    end
+    first_desc   = last_desc_cycle[channel];
+    request_lane = first_lane + last_desc_lane[channel];
+    if (one_lane) begin
+      lane_force_low[request_lane ^ 1] = 0;
+      rise_signal = $sformatf("lane_ready of lane %0d", request_lane);
+    end else begin
+      rise_signal = $sformatf("lane_ready of lanes %0d and %0d", first_lane, first_lane + 1);
+    end
+    wait_host_empty();
+    wait_cycles(16);
+    wait_phase((turn_zero + channel + place + 1) % 4);
+    if (!lane_wait[channel] || last_desc_cycle[channel] != first_desc) begin
+      fail($sformatf("%s: channel %0d issued in cycle %0d after its descriptor in cycle %0d, or sent its lane request, while %s was low",
+                     label, channel, last_desc_cycle[channel], first_desc, rise_signal));
+    end
+
+    // Burst of 48 reads
+    accept_log.delete();
+    log_accepts = 1;
+    for (int k = 0; k < 48; k++) begin
+      send_read(k % 15, tags[k % 4], channel, k % 8);
+    end
+    first         = cycle;
+    rise_channel  = channel;
+    rise_turn     = (turn_zero + channel) % 4;
+    rise_first    = cycle;
+    rise_start    = cycle;
+    rise_at       = cycle + 1000;
+    rise_slip     = 0;
+    rise_own_rule = 1;
+    rise_desc.delete();
+    rise_ready.delete();
+    rise_lanes.delete();
+    rise_own.delete();
+    rise_eligible.delete();
+    rise_log_on = 1;
+    if (kind != LANE_AFTER) begin
+      wait_cycles(rise_after);
+    end else begin
+      while (accept_log.size() < 48 && cycle - first < 200) begin
+        tick();
+      end
+      if (accept_log.size() == 48) begin
+        wait_cycles(rise_after);
+      end
+    end
+
+    // Lanes rise
+    lane_force_low[first_lane]     = 0;
+    lane_force_low[first_lane + 1] = 0;
+    rise_at = cycle;
+    if (kind == LANE_PULSE) begin
+      tick();
+      lane_force_low[request_lane] = 1;
+    end
+    while (accept_log.size() < 48 && cycle - first < 200) begin
+      tick();
+    end
+    log_accepts = 0;
+    if (accept_log.size() < 48) begin
+      fail($sformatf("%s: %0d of 48 reads into channel %0d accepted in 200 cycles", label,
+                     accept_log.size(), channel));
+      finish_run();
+    end
+
+    // One read a cycle up to the rise
+    one_a_cycle = 1;
+    if (kind != LANE_AFTER) begin
+      for (int k = 0; k <= int'(rise_after); k++) begin
+        if (one_a_cycle && accept_log[k] != first + k) begin
+          fail($sformatf("%s: read %0d of the burst into channel %0d, whose lane request waited on %s, accepted in cycle %0d, offered one read a cycle from cycle %0d with the lanes rising in cycle %0d",
+                         label, k, channel, rise_signal, accept_log[k], first, rise_at));
+          one_a_cycle = 0;
+        end
+      end
+      $display("%s: reads 0 to %0d of 48 into channel %0d with its lane request waiting accepted in cycles %0d to %0d, the rest in cycles %0d to %0d",
+               label, rise_after, channel, accept_log[0], accept_log[rise_after], accept_log[rise_after + 1],
+               accept_log[47]);
+    end else begin
+      span = accept_log[47] - first + 1;
+      $display("%s: 48 reads into channel %0d with its lane request waiting accepted in cycles %0d to %0d, %0d cycles from the first offer",
+               label, channel, accept_log[0], accept_log[47], span);
+      if (span > 48) begin
+        fail($sformatf("%s: 48 reads into channel %0d, whose lane request waited on %s, took %0d cycles from the first offer to the last accept, host_req_ready low in %0d of them; one read per cycle takes 48",
+                       label, channel, rise_signal, span, span - 48));
+        one_a_cycle = 0;
+      end
+    end
+
+    // Turns of the channel after the rise
+    if (cycle < rise_at + 36) begin
+      wait_cycles(rise_at + 36 - cycle);
+    end
+    rise_log_on = 0;
+    for (int unsigned t = rise_start; t <= rise_at + 3; t++) begin
+      if (rise_desc[t - rise_start]) begin
+        fail($sformatf("%s: channel %0d descriptor in cycle %0d, before its lane request could be sent (%s rose in cycle %0d)",
+                       label, channel, t, rise_signal, rise_at));
+        break;
+      end
+    end
+    if (ready_high_since[channel] > start) begin
+      fail($sformatf("%s: chan_ready of channel %0d low in cycle %0d", label, channel,
+                     ready_high_since[channel] - 1));
+    end
+    rise_writes.delete();
+    foreach (accept_log[k]) begin
+      if (accept_log[k] <= rise_at) begin
+        rise_writes.push_back(accept_log[k] + 7);
+      end
+    end
+    if (one_a_cycle) begin
+      check_rise_turns(label);
+    end else begin
+      fail($sformatf("%s: reads of the burst waited at intake, so their writes and the turns after the rise went unchecked",
+                     label));
+    end
+    lane_force_low[request_lane] = 0;
+    wait_quiet();
+    if (done_total - done_before != 56) begin
+      fail($sformatf("%s: %0d of 56 reads completed", label, done_total - done_before));
+    end
+    if (drop_total != drops_before) begin
+      fail($sformatf("%s: %0d done events dropped", label, drop_total - drops_before));
+    end
+  endtask
+
+  // Four trials for each channel position of two partitions. The first two
+  // raise the lanes 1 to 4 cycles after the burst, with the first write at
+  // every place of the frame. The third raises them inside the burst, most
+  // often one cycle after the turn, where a read admitted 2 cycles later
+  // would fill the turn 7 cycles after the rise unless intake sees the
+  // rise in time. The last raises them for one cycle in the turn, where a
+  // read admitted 3 cycles later would fill the turn 8 cycles after the
+  // rise unless intake sees the channel as one that can be selected.
+  task automatic run_lane_wait_burst();
+    logic [15:0] tags [4];
+    int unsigned channels [4];
+    int unsigned rise_places [4];
+    max_cycles = 30000;
+    chan_latency_min = 1;
+    chan_latency_max = 2;
+    tags         = '{16'h4C21, 16'h6D13, 16'h2E95, 16'h7A48};
+    channels     = '{4, 5, 10, 11};
+    rise_places  = '{1, 3, 1, 2};
+    rise_full          = 0;
+    rise_full_eligible = 0;
+    rise_taken         = 0;
+    rise_delayed       = 0;
+
+    // Key tags held in the slot map
+    foreach (tags[i]) begin
+      send_read(i, tags[i], channels[i], i);
+    end
+    wait_quiet();
+    find_turn_zero(tags[0]);
+
+    foreach (channels[n]) begin
+      for (int k = 0; k < 4; k++) begin
+        int unsigned place;
+        int unsigned offset;
+        int unsigned lead;
+        string       held;
+        string       pulse;
+        if ((n + k) % 2 == 1) begin
+          held = "one lane held";
+        end else begin
+          held = "both lanes held";
+        end
+        pulse = "";
+        if (k == 3) begin
+          pulse = "for one cycle ";
+        end
+        place  = (n + 2 * k) % 4;
+        offset = k == 2 ? rise_places[n] : 0;
+        lead   = 40 + (offset + 7 - place) % 4;
+        if (k < 2) begin
+          lane_wait_trial($sformatf("lane wait burst, channel %0d, first write in cycle %0d of its frame, lanes rise in cycle %0d after the last accept, %s",
+                                    channels[n], place, 1 + (n + k) % 4, held),
+                          channels[n], place, LANE_AFTER, (n + k) % 4, (n + k) % 2, tags);
+        end else begin
+          lane_wait_trial($sformatf("lane wait burst, channel %0d, lanes rise %sin cycle %0d of its frame, %0d cycles into the burst, %s",
+                                    channels[n], pulse, offset, lead, held),
+                          channels[n], place, k == 2 ? LANE_INSIDE : LANE_PULSE, lead, (n + k) % 2, tags);
+        end
+      end
+    end
+    $display("lane wait burst: %0d full turns passed over, %0d of them with a die ready to issue; %0d other turns taken as required, %0d descriptors delayed by a write in their turn",
+             rise_full, rise_full_eligible, rise_taken, rise_delayed);
+    if (rise_full_eligible == 0) begin
+      fail("lane wait burst: no full turn found a die ready to issue, so passing over went unchecked");
+    end
+    if (rise_taken < 64) begin
+      fail($sformatf("lane wait burst: only %0d turns checked as taken", rise_taken));
     end
   endtask
 
@@ -4853,6 +5115,7 @@ module rcs_tb;
         "credit_wait":   run_credit_wait();
         "idle_channel_burst": run_idle_channel_burst();
         "ready_rise":    run_ready_rise();
+        "lane_wait_burst": run_lane_wait_burst();
         default: begin
           fail($sformatf("unknown test %s", test_list[n]));
         end
