@@ -89,7 +89,7 @@ disp_chan               in     2                   north   channel within the pa
 disp_die                in     3                   north   die within the channel
 disp_entry              in     64                  north   pending entry
 disp_turn_full          in     1                   north   both bank cycles of this turn carry writes
-disp_chan_ready         out    4                   north   sampled ``chan_ready`` per channel
+disp_chan_ready         out    4                   north   channel can be selected, per channel
 credit_valid            out    1                   north   die credit return pulse
 credit_chan             out    2                   north   channel of the returned credit
 credit_die              out    3                   north   die of the returned credit
@@ -160,12 +160,12 @@ intake until the response of the earlier one has been transferred.
 waits at intake. Behind it at most two further packets are accepted and held
 in order, and ``host_req_ready`` is then low until the waiting packet
 proceeds. A held packet is never lost or reordered. A burst of reads into a
-channel whose ``chan_ready`` is low is taken at one read per cycle. While the
-channel's ``chan_ready`` is high, a read to the same channel as one of the
-three reads before it may wait, so a burst into that channel is taken at
-three reads in every four cycles, and at two while that channel issues and
-one of its dies has at least four reads outstanding (design specification,
-section 4.4).
+channel that can't issue, because its ``chan_ready`` is low or its lane
+request waits on a lane whose ``lane_ready`` is low, is taken at one read per
+cycle. Otherwise a read to the same channel as one of the three reads before
+it may wait, so a burst into that channel is taken at three reads in every
+four cycles, and at two while that channel issues and one of its dies has at
+least four reads outstanding (design specification, section 4.4).
 
 5 Completion words
 ==================
@@ -278,8 +278,8 @@ same key tag while its slot is being allocated  the later descriptor gets the sa
 all four ways of a bucket hold pinned slots     a way is replaced by round-robin, reads in flight keep their slot
 all 64 slots pinned                             intake stalls until a completion releases a slot
 write and issue read on one bank                write first, the issue read waits one cycle
-write in a channel's turn, then its next read   the read waits one cycle at intake while the channel's ``chan_ready`` is high
-third write to an issuing channel in a frame    the read waits at intake while the channel's ``chan_ready`` is high (design specification, section 4.4)
+write in a channel's turn, then its next read   the read waits one cycle at intake while the channel can be selected
+third write to an issuing channel in a frame    the read waits at intake while the channel can be selected (design specification, section 4.4)
 writes in both cycles of a turn                 the selector passes over the channel in that turn
 write and refill read on one bank               write first, the refill read waits
 issue read and refill read on one bank          issue read first
@@ -334,7 +334,8 @@ serves the channels of a partition in rotation, one per cycle, so a channel is
 served every four cycles. A channel is passed over while its sampled
 ``chan_ready`` is low or its last lane request is still waiting, and in a
 turn whose two bank cycles both carry writes, which can occur only in the two
-turns after its ``chan_ready`` rises (design specification, section 4.4). A
+turns after its ``chan_ready`` rises or its waiting lane request is sent
+(design specification, section 4.4). A
 lane request sent in the turn itself does not pass the channel over.
 
 A read matches a lane when its slot equals the slot of the last request sent

@@ -63,8 +63,8 @@ A read passes through the design in these steps.
 
 Intake stalls without loss when the read's die has no credit, its host queue
 holds 128 reads, or all 64 slots are pinned. A read to the same channel as
-one of the three reads before it may also wait while that channel's
-``chan_ready`` is high, to keep bank cycles free for the channel's issue and
+one of the three reads before it may also wait while the selector can
+select that channel, to keep bank cycles free for the channel's issue and
 refill reads (section 4.4). The word layouts are
 given in the Smolikas-RCS interface specification, section 6.
 
@@ -185,13 +185,13 @@ Priority    Request                 Note
 ==========  ======================  ==========================================
 
 The write is never delayed, so the partition needs no write buffer. Intake
-spaces the writes instead, for each channel whose ``chan_ready`` is high. It
+spaces the writes instead, for each channel that the selector can select. It
 keeps the partitions' turn phase, since its phase counter leaves reset in the
 same cycle as theirs and a read admitted at intake is written into its bank
 six cycles later. A read is admitted at the earliest in the cycle after its
 transfer on the host link. A channel's frame is the four cycles that begin with its
-turn, and a read into a channel whose ``chan_ready`` is high waits at
-admission when its write would break either rule below.
+turn, and a read into a channel that can be selected waits at admission
+when its write would break either rule below.
 
 * A write in the channel's turn leaves the next cycle free, so an issue read
   that waits behind it launches in that cycle.
@@ -201,22 +201,26 @@ admission when its write would break either rule below.
   the issue read and the refill read that the issue causes, since a die whose
   overflow list is in use issues only from a complete window.
 
-Intake sees each channel's ``chan_ready`` as its partition's selector
-sampled it (``disp_chan_ready``), one cycle later. A channel whose
-``chan_ready`` is low can't issue, so intake keeps none of its cycles.
+Each partition tells intake which of its channels can be selected
+(``disp_chan_ready``), and intake registers it once more. A channel can be
+selected while its sampled ``chan_ready`` is high and no lane request of it
+waits on a lane whose sampled ``lane_ready`` is low. A channel that can't be
+selected issues nothing, so intake keeps none of its cycles. A request that
+waits only behind another channel's request on a ready lane is sent within
+three cycles (section 4.5), and intake does not count that wait.
 
-Writes admitted while a channel's ``chan_ready`` was low follow neither rule.
-When ``chan_ready`` rises, such writes can still fill both bank cycles of one
-of the channel's next two turns. Intake knows each of these turns from the
-reads it admitted and raises ``disp_turn_full`` in the cycle before it, and
-the selector passes over that turn. An issue read therefore never waits
+Writes admitted while a channel could not be selected follow neither rule.
+When it can be selected again, such writes can still fill both bank cycles of
+one of the channel's next two turns. Intake knows each of these turns from
+the reads it admitted and raises ``disp_turn_full`` in the cycle before it,
+and the selector passes over that turn. An issue read therefore never waits
 behind two writes.
 
 Intake takes one read per cycle into different channels, and into one channel
-while its ``chan_ready`` is low. A burst into a channel whose ``chan_ready``
-is high is taken at three reads in every four cycles, and at two while the
-channel issues from dies that may need refills, also in turns in which the
-channel has nothing to issue. Intake admits a read six cycles before its write
+that can't be selected. A burst into a channel that can be selected is taken
+at three reads in every four cycles, and at two while the channel issues from
+dies that may need refills, also in turns in which the channel has nothing to
+issue. Intake admits a read six cycles before its write
 and the selector decides a turn one cycle before it, so only a write buffer
 could confine the cost to the turns that do issue. Such a buffer needs four
 entries per bank port, since a channel's issue and refill reads can take four
@@ -280,8 +284,10 @@ limit allows because it holds with no write pending. Its lane request is then
 sent in the channel's next turn, and that turn is still taken, so a channel
 with an eligible read is selected in every turn unless its lane request waits
 behind another channel's (section 4.5) or the turn is full. A full turn can
-occur only in the two turns after ``chan_ready`` rises, while writes admitted
-before intake saw the rise are in flight, and it also has writes pending.
+occur only in the two turns after the channel can be selected again (its
+``chan_ready`` rises, or its waiting lane request is sent), while writes
+admitted before intake saw the change are in flight, and it also has writes
+pending.
 
 The bound of two descriptors after ``chan_ready`` falls follows from the same
 pipeline. A low level at the pin in cycle t is sampled at edge t + 1 and
