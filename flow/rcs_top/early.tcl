@@ -193,11 +193,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $feeds] tree nets can feed an early clock"
 
-# Drivers stand just outside the edge that holds the clock pin
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set gap [expr {2 * [$buffer_master getHeight]}]
+# Drivers stand just outside the edge that holds the clock pin. A partition's
+# pin gets a BUFx24: behind a BUFx12f its transition at SS reached 18.05 ps,
+# over the 18 ps with which the partition's views are written.
+set ram_driver_master  [$db findMaster BUFx12f_ASAP7_75t_L]
+set quad_driver_master [$db findMaster BUFx24_ASAP7_75t_L]
+set gap [expr {2 * [$ram_driver_master getHeight]}]
 set drivers {}
 foreach {name pin} [concat $ram_clocks $quad_clocks] {
+  set buffer_master $ram_driver_master
+  if {[dict exists $quad_clocks $name]} {
+    set buffer_master $quad_driver_master
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [[$pin getInst] getBBox]
   set edges [list \
