@@ -11,8 +11,8 @@ Smolikas-RCS design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R10 come from that review, rows S1 to S4 from a
-second reading of the plan against the interface, and row S5 from the
-review of the intake change of run r19. Every fix is part of the
+second reading of the plan against the interface, and rows S5 and S6 from
+the intake changes of runs r19 and r20. Every fix is part of the
 Smolikas-RCS design specification. The test names are those of the
 self-checking testbench. Every bench run named below passed in runs r13, r14 and r15, in
 the bench check of both levels' sign-off on the RTL and in its gatesim check
@@ -57,12 +57,12 @@ fix and the test or run that covers it.
        buffer in the second 4-cycle frame.
      - serious
      - The buffer is removed. The write is launched in the cycle after
-       arrival, and the issue read waits one cycle. While a channel's
-       ``chan_ready`` is high, intake spaces its writes so that the delayed
+       arrival, and the issue read waits one cycle. While the selector can
+       select a channel, intake spaces its writes so that the delayed
        issue read and the refill reads find bank cycles: a burst into one
        channel is taken at three reads in four cycles, or two while the
-       channel issues from deep dies. A burst into a channel whose
-       ``chan_ready`` is low is taken at one read per cycle (row S5).
+       channel issues from deep dies. A burst into a channel that can't be
+       selected is taken at one read per cycle (rows S5 and S6).
      - bench run test=window (run r17), 128 reads into one channel accepted
        in 237 cycles with every four-cycle window at its bound and
        descriptors every 4 cycles, a held burst of 48 reads at three in
@@ -194,3 +194,18 @@ fix and the test or run that covers it.
        48 reads in 48 cycles on four channels at every frame place, also
        right after the channel issued from deep dies; 76 full turns passed
        over and every other turn with a servable die taken
+   * - S6
+     - With both lanes of a partition not ready, a channel whose first read
+       was issued waits for its lane request and issues nothing more, yet a
+       burst of 48 reads into it was taken in 63 cycles, because intake
+       spaced every channel whose ``chan_ready`` was high.
+     - serious
+     - The partition reports a channel as selectable only while its sampled
+       ``chan_ready`` is high and no lane request of it waits on a lane
+       whose sampled ``lane_ready`` is low, and intake keeps no bank cycles
+       for any other channel. The full-turn rule covers the two turns after
+       the request is sent.
+     - bench run test=lane_wait_burst (run r20): 48 reads in 48 cycles on
+       channels 4, 5, 10 and 11, with the lanes rising after the burst,
+       inside it and for one cycle; 17 full turns passed over and 89 other
+       turns taken

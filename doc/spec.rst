@@ -368,7 +368,8 @@ a leaf within 25 um whose registers arrive nearest the mean, at most four to
 a leaf.
 
 In the built top the register tree is held back by five buffer stages at
-its root. Every SRAM and partition clock pin has a driver of its own, fed
+its root. Every SRAM and partition clock pin has a driver of its own (a BUFx12f at
+an SRAM, a BUFx24 at a partition), fed
 from the tree net whose arrival suits it, and each feed is judged at both
 SS and FF, because a feed stage gains less than the tree at the fast corner.
 An SRAM leads its nearest leaf by 40 ps, which meets the macro input hold of
@@ -376,8 +377,8 @@ review finding R10. A partition pin leads the top registers on its port
 paths by the partition's boundary latency, the mean clock arrival of the
 partition registers on the ports that the top connects to its own registers
 (``bist_``, ``cfg_``, ``cpl_``, ``credit_``, ``disp_`` and ``retire_``). The
-views of the partition's final database of run r19 give it as 167.1 ps at
-SS and 110.1 ps at FF, 8.9 and 4.9 ps below the mean over all its registers. The
+views of the partition's final database of run r20 give it as 170.0 ps at
+SS and 112.3 ps at FF, 8.0 and 4.4 ps below the mean over all its registers. The
 feed aims 6 ps ahead of that, so that the channel inputs keep their hold at
 FF. The views are written on the SPEF of the final extraction.
 
