@@ -64,23 +64,16 @@ signoff/pending.
 
 ## Status
 
-Both levels of the current RTL are routed to GDS at 1,111 ps with all 25
-macros and signed off (run r19). The partition `rcs_quad` passed at commit
-5cc45d1: `SIGNOFF PASS` with 28 checks, +69.0 ps setup at SS and +6.5 ps
-hold at FF, with the banks' setup and hold checks derated to 55 ps as
-specification section 6 states, and port skew 37.6 ps against 55.6 ps. The
-top `rcs_top` passed at commit 16cceea: `SIGNOFF PASS` with 29 checks, +11.9
-ps setup at SS, +5.1 ps hold at FF in every mode, slew at most 285.5 ps, IR
-drop 1.21% and 1.23%, and DRC clean.
-
-The own checks on r19: the floorplan check, `check_results.py`, the scan
-shift, four-state and macro reset simulations of both levels and flat timing
-pass. The boundary clock check fails by 0.05 ps: the transition at
-`u_quad3/clk` is 18.05 ps at SS, where the partition's views were written
-with 18 ps (record r19, section 5.5). `make handoff` and `make handoff-doc`
-were not run on r19, so the integration notes (doc/integration.rst) still
-describe the layouts of runs r17 and r18 and do not list the partition's two
-new ports.
+Run r20 (runs/r20_lane_wait.rst) rebuilds both levels from RTL after
+commit 735df02, which makes intake keep no bank cycles for a channel whose
+lane request waits on a lane that is not ready. The partition `rcs_quad` of
+r20 passed sign-off at commit ec06512: `SIGNOFF PASS` with 28 checks, +40.2
+ps setup at SS and +7.3 ps hold at FF, port skew 36.7 ps against 55.6 ps,
+IR drop 0.744% and 0.730%, die 14,256 um2; its floorplan check, scan
+shift, four-state and macro reset simulations pass. The top of r20 is in
+its build and not signed off, so the design as it stands is not signed
+off. The top figures in the table above are still those of run r19, on
+the partition before this change.
 
 ## Releases
 
