@@ -52,8 +52,8 @@ reads (40,000 cells for the partition, 47,000 for the top) follow
 the first synthesis of each level. Specification section 15 gives the sizes
 by unit.
 
-Nor does it take one descriptor per cycle into a single channel whose
-`chan_ready` is high. Each channel's pending bank has one port, which must
+Nor does it take one descriptor per cycle into a single channel that the
+selector can select. Each channel's pending bank has one port, which must
 also serve the channel's issue read in every turn and the refill read that
 each issue from a deep die causes, so intake spaces the writes of such a
 channel, also in turns that issue nothing. A write buffer in each bank port
@@ -88,11 +88,12 @@ macro inputs to 50 ps of setup and hold.
 
 Open items:
 
-* A burst into one channel whose `chan_ready` is high is taken at three or
-  two reads in four cycles, also in turns that issue nothing (above), a
-  miss against the requirements' intake rate (`intake-one-channel` in
-  signoff/pending). After `chan_ready` rises, the selector passes over up
-  to two full turns of the channel.
+* A burst into one channel that can be selected is taken at three or two
+  reads in four cycles, also in turns that issue nothing (above), a miss
+  against the requirements' intake rate (`intake-one-channel` in
+  signoff/pending). After a channel can be selected again (its
+  `chan_ready` rises or its waiting lane request is sent), the selector
+  passes over up to two full turns of the channel.
 * The boundary clock check fails on r19: the transition at `u_quad3/clk`
   is 18.05 ps at SS against the 18 ps of the partition's views. Flat
   timing, which times the partitions with their real clock transitions,
@@ -118,8 +119,8 @@ Open items:
 * Two mutants survive, argued in record r13: one equivalent at the ports
   (partition), one that needs `mbist_mode` to change outside reset (top).
 * The requirements' cell estimate is not met (above).
-* The bench's weaknesses found in r17 to r19 (record r17, section 6,
-  record r18, section 7, and record r19, section 7).
+* The bench's weaknesses found in r17 to r20 (record r17, section 6,
+  record r18, section 7, record r19, section 7, and record r20, section 6).
 
 ## RTL freeze
 
@@ -135,7 +136,9 @@ delayed by a write, takes the lane grant from a register, and returns a
 waiting credit first. Commit 6b5ef1e limits that spacing to channels whose
 `chan_ready` is high and adds the full-turn signal between intake and the
 partitions (`disp_chan_ready`, `disp_turn_full`), for the reason written in
-it and in record r19.
+it and in record r19. Commit 735df02 makes `disp_chan_ready` low also while
+a channel's lane request waits on a lane that is not ready, for the reason
+written in it and in record r20.
 
 ## Tools
 
