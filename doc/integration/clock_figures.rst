@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/rcs_top/clock_figures.tcl (make handoff-doc) from the final
-.. database and extraction of run r18. Do not edit.
+.. database and extraction of run r20. Do not edit.
 
-.. list-table:: Clock figures of run r18, in ps from the clock port
+.. list-table:: Clock figures of run r20, in ps from the clock port
    :header-rows: 1
    :widths: 9 6 11 8 7 11 15 15 8
 
@@ -20,55 +20,55 @@
      - Partition clock pin transition, most
    * - ``core_clk``
      - SS
-     - 470.6 to 541.2
-     - 509.5
-     - 70.6
-     - 429.8 to 475.6
-     - 344.5, 340.4, 337.7, 350.9
-     - +10.2, +6.1, +3.4, +16.6
-     - 17.1
+     - 490.4 to 540.0
+     - 519.9
+     - 49.6
+     - 430.7 to 493.9
+     - 333.9, 331.0, 331.3, 341.4
+     - -8.1, -10.9, -10.6, -0.5
+     - 17.7
    * - ``core_clk``
      - TT
-     - 359.4 to 425.4
-     - 394.2
-     - 66.0
-     - 331.6 to 368.6
-     - 271.2, 264.0, 261.9, 277.3
-     - +13.3, +6.1, +3.9, +19.4
-     - 12.5
+     - 375.1 to 418.5
+     - 400.3
+     - 43.4
+     - 330.6 to 383.1
+     - 263.2, 257.3, 257.6, 270.7
+     - +2.0, -3.9, -3.6, +9.5
+     - 13.1
    * - ``core_clk``
      - FF
-     - 297.4 to 362.1
-     - 330.7
-     - 64.7
-     - 276.3 to 307.8
-     - 229.1, 221.1, 219.2, 235.1
-     - +12.5, +4.5, +2.7, +18.5
-     - 10.2
+     - 310.7 to 351.9
+     - 334.0
+     - 41.2
+     - 274.2 to 319.9
+     - 222.5, 215.5, 215.8, 229.6
+     - +5.2, -1.7, -1.5, +12.3
+     - 11.3
    * - ``scan_clk``
      - SS
-     - 536.7 to 607.3
-     - 575.6
-     - 70.6
-     - 495.9 to 541.6
-     - 410.5, 406.4, 403.8, 417.0
-     - +10.2, +6.1, +3.4, +16.6
-     - 17.1
+     - 557.9 to 607.5
+     - 587.4
+     - 49.6
+     - 498.2 to 561.4
+     - 401.4, 398.5, 398.8, 408.9
+     - -8.1, -10.9, -10.6, -0.5
+     - 17.7
    * - ``scan_clk``
      - TT
-     - 397.7 to 463.7
-     - 432.5
-     - 66.0
-     - 369.9 to 406.9
-     - 309.5, 302.3, 300.2, 315.6
-     - +13.3, +6.1, +3.9, +19.4
-     - 12.5
+     - 417.3 to 460.7
+     - 442.5
+     - 43.4
+     - 372.8 to 425.3
+     - 305.4, 299.5, 299.8, 312.9
+     - +2.0, -3.9, -3.6, +9.5
+     - 13.1
    * - ``scan_clk``
      - FF
-     - 320.7 to 385.4
-     - 354.0
-     - 64.7
-     - 299.7 to 331.1
-     - 252.4, 244.4, 242.5, 258.4
-     - +12.5, +4.5, +2.7, +18.5
-     - 10.2
+     - 338.4 to 379.6
+     - 361.7
+     - 41.2
+     - 301.8 to 347.6
+     - 250.2, 243.2, 243.5, 257.3
+     - +5.2, -1.7, -1.5, +12.3
+     - 11.3

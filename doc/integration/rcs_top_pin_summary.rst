@@ -3,9 +3,9 @@
 .. ============================================================================
 
 .. Written by flow/common/pin_list.tcl (make handoff-doc) from the final
-.. database of run r18. Do not edit.
+.. database of run r20. Do not edit.
 
-.. list-table:: Pins of ``rcs_top`` by interface, run r18
+.. list-table:: Pins of ``rcs_top`` by interface, run r20
    :header-rows: 1
    :widths: 16 7 6 6 18 14 10 23
 
@@ -21,48 +21,48 @@
      - north
      - M5
      - 130
-     - ``host_req_valid`` at x = 56.976
-     - 56.976 to 112.704
+     - ``host_req_valid`` at x = 57.408
+     - 57.408 to 113.136
      - 0.432
      - west to east: ``host_req_valid``, ``host_req_ready``, ``host_req_data[0]`` to ``[127]``
    * - host completion link
      - north
      - M5
      - 66
-     - ``host_cpl_valid`` at x = 210.384
-     - 210.384 to 238.464
+     - ``host_cpl_valid`` at x = 211.248
+     - 211.248 to 239.328
      - 0.432
      - west to east: ``host_cpl_valid``, ``host_cpl_ready``, ``host_cpl_data[0]`` to ``[63]``
    * - BIST mode and status
      - west
      - M4
      - 27
-     - ``mbist_mode`` at y = 211.584
-     - 211.584 to 204.096
+     - ``mbist_mode`` at y = 211.008
+     - 211.008 to 203.520
      - 0.288
      - north to south: ``mbist_mode``, ``mbist_done``, ``mbist_fail[0]`` to ``[24]``
    * - reset and clocks
      - west
      - M4
      - 3
-     - ``rst_n`` at y = 203.808
-     - 203.808 to 203.232
+     - ``rst_n`` at y = 203.232
+     - 203.232 to 202.656
      - 0.288
      - north to south: ``rst_n``, ``core_clk``, ``scan_clk``
    * - mode pins
      - west
      - M4
      - 2
-     - ``scan_mode`` at y = 202.944
-     - 202.944 to 202.656
+     - ``scan_mode`` at y = 202.368
+     - 202.368 to 202.080
      - 0.288
      - north to south: ``scan_mode``, ``scan_en``
    * - scan chains
      - west
      - M4
      - 204
-     - ``scan_in[0]`` at y = 202.368
-     - 202.368 to 143.904
+     - ``scan_in[0]`` at y = 201.792
+     - 201.792 to 143.328
      - 0.288
      - north to south: ``scan_in[k]`` and ``scan_out[k]`` side by side, k from 0 to 101
    * - channel 0 (``u_quad0``)
@@ -70,7 +70,7 @@
      - M5
      - 124
      - ``chan_desc_valid[0]`` at x = 5.052
-     - 5.052 to 26.556
+     - 5.052 to 26.652
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[0]``, ``chan_desc_data[0]`` to ``[67]``, ``chan_ready[0]``, ``chan_done_valid[0]``, ``chan_done_ready[0]``, ``chan_done_data[0]`` to ``[51]``
    * - channel 1 (``u_quad0``)
@@ -78,183 +78,183 @@
      - M5
      - 124
      - ``chan_desc_valid[1]`` at x = 27.372
-     - 27.372 to 48.300
+     - 27.372 to 48.972
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[1]``, ``chan_desc_data[68]`` to ``[135]``, ``chan_ready[1]``, ``chan_done_valid[1]``, ``chan_done_ready[1]``, ``chan_done_data[52]`` to ``[103]``
    * - channel 2 (``u_quad0``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[2]`` at x = 63.276
-     - 63.276 to 84.780
+     - ``chan_desc_valid[2]`` at x = 63.564
+     - 63.564 to 85.212
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[2]``, ``chan_desc_data[136]`` to ``[203]``, ``chan_ready[2]``, ``chan_done_valid[2]``, ``chan_done_ready[2]``, ``chan_done_data[104]`` to ``[155]``
    * - channel 3 (``u_quad0``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[3]`` at x = 85.452
-     - 85.452 to 106.956
+     - ``chan_desc_valid[3]`` at x = 85.884
+     - 85.884 to 107.484
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[3]``, ``chan_desc_data[204]`` to ``[271]``, ``chan_ready[3]``, ``chan_done_valid[3]``, ``chan_done_ready[3]``, ``chan_done_data[156]`` to ``[207]``
    * - channel 4 (``u_quad1``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[4]`` at x = 117.372
-     - 117.372 to 138.876
+     - ``chan_desc_valid[4]`` at x = 117.804
+     - 117.804 to 139.404
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[4]``, ``chan_desc_data[272]`` to ``[339]``, ``chan_ready[4]``, ``chan_done_valid[4]``, ``chan_done_ready[4]``, ``chan_done_data[208]`` to ``[259]``
    * - channel 5 (``u_quad1``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[5]`` at x = 139.692
-     - 139.692 to 160.620
+     - ``chan_desc_valid[5]`` at x = 140.124
+     - 140.124 to 161.724
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[5]``, ``chan_desc_data[340]`` to ``[407]``, ``chan_ready[5]``, ``chan_done_valid[5]``, ``chan_done_ready[5]``, ``chan_done_data[260]`` to ``[311]``
    * - channel 6 (``u_quad1``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[6]`` at x = 175.596
-     - 175.596 to 197.100
+     - ``chan_desc_valid[6]`` at x = 176.316
+     - 176.316 to 197.964
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[6]``, ``chan_desc_data[408]`` to ``[475]``, ``chan_ready[6]``, ``chan_done_valid[6]``, ``chan_done_ready[6]``, ``chan_done_data[312]`` to ``[363]``
    * - channel 7 (``u_quad1``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[7]`` at x = 197.772
-     - 197.772 to 219.276
+     - ``chan_desc_valid[7]`` at x = 198.636
+     - 198.636 to 220.236
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[7]``, ``chan_desc_data[476]`` to ``[543]``, ``chan_ready[7]``, ``chan_done_valid[7]``, ``chan_done_ready[7]``, ``chan_done_data[364]`` to ``[415]``
    * - channel 8 (``u_quad2``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[8]`` at x = 229.692
-     - 229.692 to 251.196
+     - ``chan_desc_valid[8]`` at x = 230.556
+     - 230.556 to 252.156
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[8]``, ``chan_desc_data[544]`` to ``[611]``, ``chan_ready[8]``, ``chan_done_valid[8]``, ``chan_done_ready[8]``, ``chan_done_data[416]`` to ``[467]``
    * - channel 9 (``u_quad2``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[9]`` at x = 252.012
-     - 252.012 to 272.940
+     - ``chan_desc_valid[9]`` at x = 252.876
+     - 252.876 to 274.476
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[9]``, ``chan_desc_data[612]`` to ``[679]``, ``chan_ready[9]``, ``chan_done_valid[9]``, ``chan_done_ready[9]``, ``chan_done_data[468]`` to ``[519]``
    * - channel 10 (``u_quad2``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[10]`` at x = 287.916
-     - 287.916 to 309.420
+     - ``chan_desc_valid[10]`` at x = 289.068
+     - 289.068 to 310.716
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[10]``, ``chan_desc_data[680]`` to ``[747]``, ``chan_ready[10]``, ``chan_done_valid[10]``, ``chan_done_ready[10]``, ``chan_done_data[520]`` to ``[571]``
    * - channel 11 (``u_quad2``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[11]`` at x = 310.092
-     - 310.092 to 331.596
+     - ``chan_desc_valid[11]`` at x = 311.388
+     - 311.388 to 332.988
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[11]``, ``chan_desc_data[748]`` to ``[815]``, ``chan_ready[11]``, ``chan_done_valid[11]``, ``chan_done_ready[11]``, ``chan_done_data[572]`` to ``[623]``
    * - channel 12 (``u_quad3``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[12]`` at x = 342.012
-     - 342.012 to 363.516
+     - ``chan_desc_valid[12]`` at x = 343.308
+     - 343.308 to 364.908
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[12]``, ``chan_desc_data[816]`` to ``[883]``, ``chan_ready[12]``, ``chan_done_valid[12]``, ``chan_done_ready[12]``, ``chan_done_data[624]`` to ``[675]``
    * - channel 13 (``u_quad3``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[13]`` at x = 364.332
-     - 364.332 to 385.260
+     - ``chan_desc_valid[13]`` at x = 365.628
+     - 365.628 to 387.228
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[13]``, ``chan_desc_data[884]`` to ``[951]``, ``chan_ready[13]``, ``chan_done_valid[13]``, ``chan_done_ready[13]``, ``chan_done_data[676]`` to ``[727]``
    * - channel 14 (``u_quad3``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[14]`` at x = 400.236
-     - 400.236 to 421.740
+     - ``chan_desc_valid[14]`` at x = 401.820
+     - 401.820 to 423.468
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[14]``, ``chan_desc_data[952]`` to ``[1019]``, ``chan_ready[14]``, ``chan_done_valid[14]``, ``chan_done_ready[14]``, ``chan_done_data[728]`` to ``[779]``
    * - channel 15 (``u_quad3``)
      - south
      - M5
      - 124
-     - ``chan_desc_valid[15]`` at x = 422.412
-     - 422.412 to 443.916
+     - ``chan_desc_valid[15]`` at x = 424.140
+     - 424.140 to 445.740
      - 0.144 to 0.720
      - west to east: ``chan_desc_valid[15]``, ``chan_desc_data[1020]`` to ``[1087]``, ``chan_ready[15]``, ``chan_done_valid[15]``, ``chan_done_ready[15]``, ``chan_done_data[780]`` to ``[831]``
    * - lane 0 (``u_quad0``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[0]`` at x = 49.356
-     - 49.356 to 55.692
+     - ``lane_req_valid[0]`` at x = 49.596
+     - 49.596 to 55.932
      - 0.144 to 0.672
      - west to east: ``lane_req_valid[0]``, ``lane_req_data[0]`` to ``[34]``, ``lane_ready[0]``
    * - lane 1 (``u_quad0``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[1]`` at x = 56.316
-     - 56.316 to 62.652
+     - ``lane_req_valid[1]`` at x = 56.604
+     - 56.604 to 62.940
      - 0.144 to 0.720
      - west to east: ``lane_req_valid[1]``, ``lane_req_data[35]`` to ``[69]``, ``lane_ready[1]``
    * - lane 2 (``u_quad1``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[2]`` at x = 161.676
-     - 161.676 to 168.012
+     - ``lane_req_valid[2]`` at x = 162.348
+     - 162.348 to 168.684
      - 0.144 to 0.672
      - west to east: ``lane_req_valid[2]``, ``lane_req_data[70]`` to ``[104]``, ``lane_ready[2]``
    * - lane 3 (``u_quad1``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[3]`` at x = 168.636
-     - 168.636 to 174.972
+     - ``lane_req_valid[3]`` at x = 169.356
+     - 169.356 to 175.692
      - 0.144 to 0.720
      - west to east: ``lane_req_valid[3]``, ``lane_req_data[105]`` to ``[139]``, ``lane_ready[3]``
    * - lane 4 (``u_quad2``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[4]`` at x = 273.996
-     - 273.996 to 280.332
+     - ``lane_req_valid[4]`` at x = 275.100
+     - 275.100 to 281.436
      - 0.144 to 0.672
      - west to east: ``lane_req_valid[4]``, ``lane_req_data[140]`` to ``[174]``, ``lane_ready[4]``
    * - lane 5 (``u_quad2``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[5]`` at x = 280.956
-     - 280.956 to 287.292
+     - ``lane_req_valid[5]`` at x = 282.108
+     - 282.108 to 288.444
      - 0.144 to 0.720
      - west to east: ``lane_req_valid[5]``, ``lane_req_data[175]`` to ``[209]``, ``lane_ready[5]``
    * - lane 6 (``u_quad3``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[6]`` at x = 386.316
-     - 386.316 to 392.652
+     - ``lane_req_valid[6]`` at x = 387.852
+     - 387.852 to 394.188
      - 0.144 to 0.672
      - west to east: ``lane_req_valid[6]``, ``lane_req_data[210]`` to ``[244]``, ``lane_ready[6]``
    * - lane 7 (``u_quad3``)
      - south
      - M5
      - 37
-     - ``lane_req_valid[7]`` at x = 393.276
-     - 393.276 to 399.612
+     - ``lane_req_valid[7]`` at x = 394.860
+     - 394.860 to 401.196
      - 0.144 to 0.720
      - west to east: ``lane_req_valid[7]``, ``lane_req_data[245]`` to ``[279]``, ``lane_ready[7]``
    * - supply ``VSS``
