@@ -42,6 +42,9 @@ r18    rcs_top     ECO, sign-off  +8.0      0       +1.3     0         0      57
                    release
 r19    rcs_quad    GDS, sign-off  +69.0     0       +6.5     0         0      42,969      6,128 (cells)
 r19    rcs_top     GDS, sign-off  +11.9     0       +5.1     0         0      58,936      8,080 (cells)
+r20    rcs_quad    GDS, sign-off  +40.2     0       +7.3     0         0      42,801      6,116 (cells)
+r20    rcs_top     GDS, sign-off  +0.5      0       -1.7     0         0      58,042      8,020 (cells)
+                   fails hold
 =====  ==========  =============  ========  ======  =======  ========  =====  ==========  =================
 
 The records below give cause, fix and figures.
@@ -84,6 +87,9 @@ The records below give cause, fix and figures.
 * r19_intake_ready.rst (intake spacing only for channels whose chan_ready
   is high, the full-turn signal, a write buffer weighed against the
   outline, the partition's port register move, both levels rebuilt)
+* r20_lane_wait.rst (intake spacing only for channels that can be
+  selected, BUFx24 drivers at the partition clock pins, both levels rebuilt;
+  the partition signed off, the top misses hold by 1.7 ps)
 
 For r05 to r16 the figures are sign-off's on extracted parasitics, the
 hold figure the worst of every mode at FF. The top's cells and area leave
@@ -91,5 +97,5 @@ the partitions out. The r15 and r16 rows give the top's figures; the partition i
 of r05. The r17 row gives the top's figures (hold the worst of every mode
 and corner, in shift mode at FF); the partition of r17 has +76.6 ps setup
 and +8.3 ps hold. The r18 row gives the top's figures in the same way, on the
-partition of r17. The two r19 rows give each level's figures on the
-rebuilt layouts.
+partition of r17. The two r19 rows and the two r20 rows give each level's
+figures on the rebuilt layouts.

@@ -9,39 +9,40 @@ order per queue. The top level `rcs_top` holds the host links, slot map,
 reorder buffer and memory BIST controller; the partition `rcs_quad` serves
 four channels and two cipher lanes and is placed four times.
 
-<img src="runs/rcs_top_routed.png" alt="Routed top level, run r19" width="480">
+<img src="runs/rcs_top_routed.png" alt="Routed top level, run r20" width="480">
 
-The routed top of run r19: the four partitions in a row along the south,
+The routed top of run r20: the four partitions in a row along the south,
 the north strip with the slot map and reorder SRAMs, and the BIST
 controller at its west end.
 
 ## Targets and measured results
 
-The figures below come from run r19 (runs/r19_intake_ready.rst), which
-rebuilt both levels from RTL after commit 6b5ef1e changed the intake
-spacing: the partition at commit 8968b0c with `make quad-final quad-views`,
-the top at commit a7c195e with `make top-synth top-final`. The partition was
-signed off at commit 5cc45d1 and the top at commit 16cceea; the commits in
-between change only the bench and documents.
+The figures below come from run r20 (runs/r20_lane_wait.rst), which
+rebuilt the partition from RTL at commit 735df02 with `make quad-final
+quad-views` and the top from RTL against its views at commit ec06512 with
+`make top-final`. The partition's sign-off run was made at commit ec06512
+and the top's at commit ed835e2; the commits between change only documents
+and the run table.
+The bench figures are those of the sign-off runs' bench checks.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +69.0 ps setup at SS, +6.5 ps hold at FF; top +11.9 ps setup at SS, +5.1 ps hold at FF in every mode (the partitions by their views); flat +11.9 ps setup at SS, +5.1 ps hold at FF | r19 |
-| Reads returned per 1,000 cycles | at least 950 | 986 | r19, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
-| Intake | one descriptor per cycle | one per cycle into different channels, and into one channel while its `chan_ready` is low (48 reads in 48 cycles); a burst into one channel whose `chan_ready` is high three in four cycles, two in four while it issues from dies with four or more reads outstanding (specification section 4.4): not met for such a channel | r19, bench tests idle_channel_burst, ready_rise, window, bank_stream and frame_limit |
-| Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read, its lane request is not waiting and the turn is not full, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5); a full turn, both bank cycles taken by writes admitted while `chan_ready` was low, occurs only in the two turns after `chan_ready` rises (76 passed over in test ready_rise, 893 other turns taken) | r19, bench tests turn_phase, bank_stream and ready_rise |
-| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r19, bench test=phases |
-| March on all 25 macros | within 6,000 cycles | 5,139 | r19, bench test=bist |
-| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r19 |
-| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r19 |
-| Partition utilization | 53% | 55.1% routed (the floorplan check; sign-off reads 55.5%) | r19 |
-| Scan chain length | at most 400 flops | 349 (partition), 364 (top) | r19 |
-| SLVT share | at most 35% of cells | 21.8% (partition), 20.8% (whole die) | r19 |
-| Partition IR drop | at most 1.0% | 0.744% (VDD), 0.730% (VSS) | r19 |
-| Top IR drop | at most 1.5% | 1.21% (VDD), 1.23% (VSS) | r19 |
-| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,510 and 52,448 synthesized, 214,488 in all: not met | r19 |
-| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,663 and 48,315 without buffers and ties | r19 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r19 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | partition +40.2 ps setup at SS, +7.3 ps hold at FF; top +0.5 ps setup at SS, -1.7 ps hold at FF in every mode at one SRAM input (the partitions by their views): not met; flat +0.5 ps setup at SS, -1.7 ps hold at FF | r20 |
+| Reads returned per 1,000 cycles | at least 950 | 986 | r20, bench test=workload: 24 random key tags in 23 slot map buckets (at most two in one), channels, dies and host queues drawn uniformly, a packet offered in every cycle, each channel model holding 4 to 8 descriptors and returning each done event 8 to 40 cycles after it starts the read. Five or more busy tags in one 4-way bucket lie outside this figure: they replace each other's ways, so most of their reads miss and each miss costs an intake bubble |
+| Intake | one descriptor per cycle | one per cycle into different channels, and into one channel that the selector can't select, because its `chan_ready` is low or its lane request waits on a lane that is not ready (48 reads in 48 cycles); a burst into one channel that can be selected three in four cycles, two in four while it issues from dies with four or more reads outstanding (specification section 4.4): not met for such a channel | r20, bench tests idle_channel_burst, lane_wait_burst, ready_rise, window, bank_stream and frame_limit |
+| Issue decision per channel | every 4 cycles | a selection in every turn while the channel has an eligible read, its lane request is not waiting and the turn is not full, also under a stream of bank writes (descriptors every 4 cycles, longest gap 5); a full turn, both bank cycles taken by writes admitted while the channel could not be selected, occurs only in the two turns after its `chan_ready` rises or its waiting lane request is sent (test ready_rise: 76 passed over, 893 other turns taken; test lane_wait_burst: 17 and 89) | r20, bench tests turn_phase, bank_stream, ready_rise and lane_wait_burst |
+| Issue latency, no write pending | at most 7 cycles | 4 to 7 over 64 trials | r20, bench test=phases |
+| March on all 25 macros | within 6,000 cycles | 5,139 | r20, bench test=bist |
+| Outline | near 2:1, channels at most 12 um | 451.0 x 213.0 um (2.12:1), 7.99 um | r20 |
+| Outline goals | at most 14,300 and 96,500 um2 | 14,256 (partition), 96,078 (top) | r20 |
+| Partition utilization | 53% | 55.0% routed (the floorplan check) | r20 |
+| Scan chain length | at most 400 flops | 349 (partition), 364 (top) | r20 |
+| SLVT share | at most 35% of cells | 21.7% (partition), 20.8% (whole die) | r20 |
+| Partition IR drop | at most 1.0% | 0.744% (VDD), 0.730% (VSS) | r20 |
+| Top IR drop | at most 1.5% | 1.215% (VDD), 1.173% (VSS) | r20 |
+| Cells, requirements' estimate | about 24,000 and 16,000, about 112,000 in all | 40,504 and 52,448 synthesized, 214,464 in all: not met | r20 |
+| Cells, planned size | at most 1.5 x 40,000 and 1.5 x 47,000 | 37,649 and 48,315 without buffers and ties | r20 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | r20 |
 
 The design does not meet the requirements' cell estimate. The partition stays
 above its estimate even at the smallest legal window depth (W = 4), the
@@ -64,16 +65,27 @@ signoff/pending.
 
 ## Status
 
-Run r20 (runs/r20_lane_wait.rst) rebuilds both levels from RTL after
-commit 735df02, which makes intake keep no bank cycles for a channel whose
-lane request waits on a lane that is not ready. The partition `rcs_quad` of
-r20 passed sign-off at commit ec06512: `SIGNOFF PASS` with 28 checks, +40.2
-ps setup at SS and +7.3 ps hold at FF, port skew 36.7 ps against 55.6 ps,
-IR drop 0.744% and 0.730%, die 14,256 um2; its floorplan check, scan
-shift, four-state and macro reset simulations pass. The top of r20 is in
-its build and not signed off, so the design as it stands is not signed
-off. The top figures in the table above are still those of run r19, on
-the partition before this change.
+The design is not signed off. Both levels of the current RTL are routed to
+GDS at 1,111 ps with all 25 macros (run r20). The partition `rcs_quad`
+passed at commit ec06512: `SIGNOFF PASS` with 28 checks, +40.2 ps setup at
+SS and +7.3 ps hold at FF, with the banks' setup and hold checks derated to
+55 ps as specification section 6 states, and port skew 36.7 ps against
+55.6 ps. The top `rcs_top` at commit ed835e2 ends `SIGNOFF FAIL` with 28 checks passed: its timing
+misses hold at FF by 1.7 ps in every mode at one endpoint, the SRAM input
+`u_reorder/g_bank[5].u_bank/u_macro/wd_in[28]`, which stands in
+signoff/pending. That row was added while the run was under way, and no
+run was made with it in place. Its other checks pass, with +0.5 ps setup at SS, slew
+at most 284.5 ps, IR drop 1.215% (VDD), 1.173% (VSS), and DRC clean.
+
+The own checks on r20: the floorplan check, the scan shift, four-state and
+macro reset simulations of both levels, `check_results.py` (latency 4 to 7 cycles, march 5,139 cycles, 1.959% drop per rail) and the GDS assembly and M7
+reservation checks of `make handoff` pass. Flat timing fails with the same
+hold miss (-1.7 ps at FF; setup +0.5 ps at SS). The boundary clock check
+passes its skew bounds but fails on the transition at `u_quad0/clk` and
+`u_quad3/clk` at FF, 11.35 and 11.21 ps against the 11 ps of the
+partition's views (`boundary-clock-slew` in signoff/pending). `make
+handoff` and `make handoff-doc HANDOFF_RUN=r20` ran on this layout, so the
+hand-off set and the integration notes, pin tables included, are of r20.
 
 ## Releases
 
@@ -81,8 +93,8 @@ Release 1.2 (commit 8053ce5, runs r17 and r18, runs/r18_top_hold.rst) is
 the current release. `signoff run --release` passed at both levels on that
 commit (`SIGNOFF PASS rcs_quad: 29 passed`, `SIGNOFF PASS rcs_top: 30
 passed`). It spaces every channel's bank writes, also those of a channel
-whose `chan_ready` is low. No release is declared on run r19: its release
-runs were not made. Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit
+whose `chan_ready` is low. No release is declared on runs r19 and r20:
+their release runs were not made. Releases 1.1 (commit b7daa47, run r16) and 1.0 (commit
 34fa0d9, run r15) carry the issue path faults that run r17 repairs and hold
 macro inputs to 50 ps of setup and hold.
 
@@ -94,12 +106,15 @@ Open items:
   signoff/pending). After a channel can be selected again (its
   `chan_ready` rises or its waiting lane request is sent), the selector
   passes over up to two full turns of the channel.
-* The boundary clock check fails on r19: the transition at `u_quad3/clk`
-  is 18.05 ps at SS against the 18 ps of the partition's views. Flat
-  timing, which times the partitions with their real clock transitions,
-  passes.
-* The integration notes and the hand-off views were not regenerated on r19
-  (`make handoff`, `make handoff-doc`).
+* The top misses hold at FF by 1.7 ps at one SRAM input (run r20,
+  signoff/pending). The ECO's hold pass read +4.0 ps there on its own
+  extraction, and no ECO round followed.
+* The boundary clock check fails on the transition at two partition clock
+  pins at FF, by up to 0.35 ps (run r20, `boundary-clock-slew` in
+  signoff/pending). The stronger pin drivers of commit ec06512 moved it by
+  less than 0.5 ps, and its cause is not traced.
+* The top's setup margin is +0.5 ps in flat timing, against +11.9 ps in run
+  r19.
 * The top's clock tree and global route stages read the SDC before their
   wire estimates, so their hold repair at the partition inputs rests on a
   reference register chosen without wires; the ECO's hold pass repairs
@@ -107,7 +122,7 @@ Open items:
 * The ECO router's DRT-1231 stop of runs r10 and r11 is not traced to a
   cause in those layouts, whose databases were not kept. The router's
   source and the pin's shapes give its likeliest form (record r16, section
-  7). It has not recurred in r12 to r19, and the handling that moves an
+  7). It has not recurred in r12 to r20, and the handling that moves an
   unchanged cell stays as a guard (`eco-drt-1231` in signoff/pending, a
   row of the project's own that names no check).
 * Under traffic, a four-state simulation of the top's netlist shows control
@@ -185,13 +200,13 @@ each of which is seen to fail on bad inputs by its `--selftest`:
 
 | Script | Checks | Last result |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r19) |
-| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r19): latency 4 to 7 cycles, march 5,139 cycles, 1.957% per rail |
-| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r19) |
-| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r19) |
-| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (run r19) |
-| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | PASS (run r19): +11.9 ps setup at SS, +5.1 ps hold at FF in every mode. Failed run r17 (-8.6 ps hold) |
-| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | FAIL (run r19): skew +2.2, -9.7, -12.0 and +2.2 ps at FF and -17.0, -25.7, -27.4 and -15.7 ps at SS pass, but the transition at `u_quad3/clk` is 18.05 ps at SS against 18 ps. Passed run r18; failed run r13 (+37.6 ps) |
-| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r18; not run on r19): 12,144,659 shapes in both. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
-| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r18; not run on r19): 4,977 M7 shapes, none in a band |
+| `scripts/check_floorplan.py` | utilization, outline, keep-outs, macro orientation, pin edges and channel order, routing layers, chain count and length, SLVT share, die ratio, channels and the M7 reservation | PASS on both final databases (run r20) |
+| `scripts/check_results.py` | issue latency (4 to 7 cycles), march length (5,120 to 5,144 cycles, at most 6,000) and the drop of both levels added per rail | PASS (run r20): latency 4 to 7 cycles, march 5,139 cycles, 1.959% per rail |
+| `scripts/scan_shift_sim.py` | a stream shifted through every chain of the final netlists in Icarus with the kit's cell models (20 partition chains, 102 top chains) | PASS on both levels (run r20) |
+| `scripts/four_state_sim.py` | no control output unknown after reset, in Icarus | PASS on both levels (run r20) |
+| `scripts/macro_reset_sim.py` | no macro chip enable high or unknown in reset, on both final netlists in Icarus, with reads, pending entries or a march kept on through the reset; its self-test runs three RTL mutants in Verilator | PASS on both levels (run r20) |
+| `scripts/flat_timing.py` | both final netlists linked flat in OpenSTA with each partition copy's SPEF, every mode at SS and FF | FAIL (run r20): -1.7 ps hold at FF in every mode at `u_reorder/g_bank[5].u_bank/u_macro/wd_in[28]`, +0.5 ps setup at SS. Passed run r19 (+11.9 and +5.1 ps); failed run r17 (-8.6 ps hold) |
+| `scripts/boundary_clock.py` | mean clock arrival of each partition's boundary registers against the top registers on the same paths, flat at SS and FF (FF within 15 ps, SS from 30 ps early to 15 ps late), and the transition at the partition clock pins against the views' 18, 14 and 11 ps | FAIL (run r20): skew -4.2, -9.9, -5.6 and +5.5 ps at FF and -22.0, -23.5, -18.9 and -13.2 ps at SS pass; the transition at SS is at most 17.66 ps (18) and at TT 13.13 ps (14), but at FF `u_quad0/clk` reads 11.35 ps and `u_quad3/clk` 11.21 ps against 11 ps. Failed run r19 (18.05 ps at SS); passed run r18 |
+| `scripts/check_gds_assembly.py` | the top's GDS holds the partition's layout four times, shape for shape with every copy counted (run by `make handoff`) | PASS (run r20): 12,164,321 shapes in both, 182 cells, none differ. The r15 GDS fails it (22,674,687 shapes against 12,171,364) |
+| `scripts/open_reserved_tracks.py` | no M7 shape of the top lies in a reserved band, before the bands are opened in the top's abstract (run by `make handoff`) | PASS (run r20): 4,838 M7 shapes, none in a band |
 | `scripts/unit_sizes.py` | the unit size tables add up to the synthesis totals | PASS (run r17 statistics) |
