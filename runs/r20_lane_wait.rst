@@ -8,8 +8,8 @@ r20 Intake spacing only for selectable channels
 
 Intake keeps bank cycles for a channel only while the partition's selector
 can select it, which now excludes a channel whose lane request waits on a
-lane whose ``lane_ready`` is low. The partition is rebuilt from RTL, and the
-top from its floorplan with a stronger driver at each partition clock pin.
+lane whose ``lane_ready`` is low. Both levels are rebuilt from RTL, the top
+with a stronger driver at each partition clock pin.
 
 1 Cause
 =======
@@ -65,7 +65,7 @@ r19's outline.
 3 What was run
 ==============
 
-In /work/main with an empty build folder, ``make quad-final quad-views``
+In the repository's checkout with an empty build folder, ``make quad-final quad-views``
 built the first version of the partition (section 2) from RTL, and its
 sign-off was stopped after the IR drop failure; the top build started on
 its views was stopped in the early clock stage. At commit 735df02 (RTL
@@ -80,7 +80,8 @@ synthesis (00:04 to 00:58), and then, side by side:
   macro reset simulations, by their scripts with the Makefile's arguments.
 
 After the top's build, at commit ed835e2 (documents only since ec06512),
-one script ran ``signoff run signoff/rcs_top.toml -j 6 --record``, flat timing, the boundary clock check, the floorplan
+one script ran ``signoff run signoff/rcs_top.toml -j 6 --record``, flat
+timing, the boundary clock check, the floorplan
 check on both final databases and the top's three gate-level simulations
 by their scripts, and, one make at a time, ``make handoff``, ``make
 handoff-doc HANDOFF_RUN=r20`` and the routed pictures.
@@ -149,15 +150,15 @@ router sessions ended with 0 violations.
 .. code-block:: text
 
     signoff run signoff/rcs_top.toml -j 6 --record
-        slack setup/func/SS: 0.000504 ns, worst of func and bist
-        fail hold/func/FF: -0.001729 ns (at least 0),
-             u_reorder/g_bank[5].u_bank/write_data_n_q[28]/QN to
-             u_reorder/g_bank[5].u_bank/u_macro/wd_in[28]; 1 of 17726 endpoints miss
-             (the same in the bist and shift modes)
-        electrical slew/func/SS: worst u_crossbar/g_source[0].u_skid/_661_/B 0.2845 ns (at most 0.32)
-        ir drop/VDD: 1.215 %, drop/VSS: 1.173 % (at most 1.5)
-        drc: 3 of 3 items passed
-        goals: 2 of 2 passed (die 96,078 um2)
+        slack setup/func/SS: 0.000504 ns (at least 0), host_cpl_ready to
+              u_cpl_link/host_cpl_data_n[6]$_SDFFE_PN1P_/D
+        slack hold/func/FF: -0.001729 ns (at least 0),
+              u_reorder/g_bank[5].u_bank/write_data_n_q[28]$_DFF_P_/QN to
+              u_reorder/g_bank[5].u_bank/u_macro/wd_in[28]; 1 of 17726 endpoints miss
+        electrical slew/func/SS: 0 pins over; worst u_crossbar/g_source[0].u_skid/_661_/B
+              0.2845 ns (at most 0.32)
+        ir drop/VDD: 1.215 % (at most 1.5); drop/VSS: 1.1731 %
+        goals die_area_um2: 96078 (at most 96500)
         mutants all: 29 of 30 caught; control: 20 of 20
     SIGNOFF FAIL rcs_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
